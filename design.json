@@ -1,0 +1,48 @@
+{
+  "top": "frcc",
+  "files": [
+    "rtl/frcc_pkg.sv",
+    "rtl/clock_mux.sv",
+    "rtl/clock_gate.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sync_bit.sv",
+    "rtl/sram_512x32.sv",
+    "rtl/sram_1024x8.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/cdc_word.sv",
+    "rtl/cdc_state.sv",
+    "rtl/dma_pass.sv",
+    "rtl/frcc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_sys", "period_ns": 13.333, "target_ns": 13.333},
+    {"port": "clk_smp", "period_ns": 12.5, "target_ns": 12.5},
+    {"port": "clk_ring", "period_ns": 40.0, "target_ns": 40.0},
+    {"port": "clk_scan", "period_ns": null, "target_ns": 40.0}
+  ],
+  "reset": {"port": "rst_sys_n", "active": "low", "sync": true},
+  "more_resets": [
+    {"port": "rst_smp_n", "active": "low", "sync": false},
+    {"port": "rst_ring_n", "active": "low", "sync": true}
+  ],
+  "bench": {
+    "top": "frcc_tb",
+    "files": ["tb/frcc_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/frcc_model.py",
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_8x1024_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
+  "platform": "sky130hd",
+  "flow": {"config": "flow/layout.mk", "sdc": ["constraints/frcc_func.sdc", "constraints/frcc_shift.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

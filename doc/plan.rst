@@ -1,0 +1,696 @@
+FRCC specification
+==================
+
+FRCC is a dual-channel FlexRay communication controller for an automotive gateway
+microcontroller. It is one flat sky130 block (``frcc``) with two channel codecs, a protocol
+engine with clock synchronization, a message handler behind a 32-bit AHB-Lite slave, a
+configuration ring node and a two-stage pass-through for the DMA write path that crosses the
+block. It holds eight SRAM macros and about 36,000 standard cells. The ports, the host's
+registers and the outcome of every conflict are given in the interface description (FRCC
+interface). This document gives the units, their timing, the memories, the clocks and resets,
+the floorplan and the power grid.
+
+Clock synchronization follows the references "Uhrensynchronisation und Wecken" (section
+"Offset- und Steigungskorrektur im FlexRay-Protokoll") and the thesis chapter on the
+communication controller (section 4.4.1.6, "Clock Synchronization").
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - domain
+     - function
+   * - channel codec A and B
+     - ``codec``
+     - clk_smp
+     - RxD sampling and voting, frame and symbol decoding, frame and symbol encoding
+   * - receive FIFO A and B
+     - ``rx_fifo``
+     - clk_smp to clk_sys
+     - frame store with descriptor framing, 256x32 macro
+   * - protocol engine
+     - ``protocol_engine``
+     - clk_smp
+     - protocol operation control, macrotick generation, schedule counters, clock synchronization,
+       slot lookup reads, transmit decisions
+   * - clock synchronization
+     - ``clock_sync`` (inside the engine)
+     - clk_smp
+     - deviation tables, running extreme lists, fault-tolerant midpoint, limit checks
+   * - message handler
+     - ``msg_handler``
+     - clk_sys
+     - AHB-Lite slave, host registers, transfer engine, buffer status, interrupt control
+   * - ring node
+     - ``ring_node``
+     - clk_ring
+     - configuration ring stop, cluster and node configuration, shadow copy
+   * - pass-through
+     - ``dma_pass``
+     - clk_sys
+     - two register stages for 73 bits
+   * - crossings
+     - ``cdc_word``, ``cdc_state``
+     - both ways
+     - toggle handshakes with held data
+
+The sizing parameter ``BUFFER_COUNT`` in ``frcc_pkg`` sets the number of message buffers, the
+width of the status vectors and the priority encoders. Its value and the cell counts that chose
+it are recorded in the run records.
+
+Bit coding
+----------
+
+The microtick is one clk_smp period (12.5 ns) and a bit is eight microticks (10 Mbit/s). Each
+codec passes RxD through a two-stage synchronizer and a five-sample majority vote. A bit is
+strobed at its fifth sample. The sample counter is realigned at every falling edge of the voted
+signal within a byte start sequence, so the strobe follows the transmitter's bit clock.
+
+A frame is sent as:
+
+1. transmission start sequence (TSS): ``tss_length`` bits low (3 to 15)
+2. frame start sequence (FSS): one bit high
+3. every byte as a byte start sequence (BSS: one bit high, one bit low) followed by its eight bits,
+   most significant first
+4. frame end sequence (FES): one bit low, one bit high
+
+Dynamic frames are coded like static ones, without a dynamic trailing sequence. The channel is
+idle after eleven consecutive high bits.
+
+The receiver's time reference point (``rx_trp``) is asserted exactly 10 clk_smp cycles after the
+rising edge of the FSS reaches the RxD pin. The encoder drives the first TSS bit on TxD, with
+TxEN asserted, at the first clk_smp edge after ``tx_start``. A node that sends its frame at its
+action point is therefore seen by a receiver with the same schedule at
+``action_point_offset * micro_per_macro + 8 * tss_length + 10`` microticks after the slot start,
+plus the propagation delay. The configuration field ``decoding_delay`` holds
+``8 * tss_length + 10`` plus the propagation delay, so the expected arrival is
+``action_point_offset * micro_per_macro + decoding_delay``.
+
+Symbols
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - symbol
+     - sent as
+     - detected when
+   * - collision avoidance symbol (CAS)
+     - TSS followed by 30 bits low, TxEN asserted throughout
+     - the voted signal is low for 29 to 45 bit times and then high
+   * - wakeup symbol (WUS)
+     - 60 bits low with TxEN asserted, then 180 bits idle with TxEN released; repeated
+       ``wakeup_count`` times
+     - the voted signal is low for 50 to 100 bit times and then high for at least 50 bit times
+
+Frame format
+------------
+
+The header is five bytes. Bit 39 is sent first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 39
+     - reserved, sent as 0
+   * - 38
+     - payload preamble indicator
+   * - 37
+     - null frame indicator (0 marks a null frame)
+   * - 36
+     - sync frame indicator
+   * - 35
+     - startup frame indicator
+   * - 34:24
+     - frame ID
+   * - 23:17
+     - payload length, in 16-bit words (0 to 127)
+   * - 16:6
+     - header CRC
+   * - 5:0
+     - cycle count
+
+The header CRC uses the polynomial x^11 + x^9 + x^8 + x^7 + x^2 + 1 (0x385) with the initial
+value 0x01A. It covers 20 bits, most significant first: the sync bit, the startup bit, the frame
+ID and the payload length. The frame CRC uses the polynomial 0x5D6DCB with the initial value
+0xFEDCBA on channel A and 0xABCDEF on channel B. It covers the five header bytes and the payload
+bytes, and is sent as three bytes after the payload. Both CRC registers shift without
+reflection and without a final inversion.
+
+The payload is ``2 * payload_length`` bytes. Payload bytes are packed into 32-bit words with the
+first byte in bits 31:24. With an odd payload length the low half of the last word is zero on
+receive and not sent on transmit. A null frame carries its payload length of zero bytes as
+written in its header and a payload of zeros.
+
+Receive path
+------------
+
+At the FSS the codec samples the engine's view of the slot for that channel (``slot_id``,
+``slot_cycle``, ``slot_buffer_valid``, ``slot_buffer``). When the lookup gives no buffer, the
+frame is still decoded for the engine, but nothing is written to the FIFO. Otherwise the frame is
+written to the FIFO in this order:
+
+1. a descriptor, reserved at the FSS and written at the frame end
+2. the received header word
+3. ``ceil(payload_length / 2)`` payload words
+
+.. list-table:: Receive descriptor
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31
+     - error: a coding error, a header or frame CRC error, a frame ID other than ``slot_id`` or a
+       cycle count other than ``slot_cycle``
+   * - 30:24
+     - word count: the words that follow the descriptor (0 for an errored or null frame)
+   * - 23:17
+     - buffer index from the slot lookup
+   * - 16:11
+     - cycle count of the slot
+   * - 10:0
+     - slot (the frame ID expected in that slot)
+
+.. list-table:: Received header word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31
+     - reserved bit
+   * - 30
+     - payload preamble indicator
+   * - 29
+     - null frame indicator
+   * - 28
+     - sync frame indicator
+   * - 27
+     - startup frame indicator
+   * - 26:16
+     - frame ID
+   * - 15:9
+     - payload length
+   * - 8:3
+     - cycle count
+   * - 2:0
+     - zero
+
+A frame with an error keeps only its descriptor, with the error bit set and a word count of zero.
+A null frame keeps only its descriptor, with a word count of zero. After a coding error the
+decoder waits for the channel to be idle before it looks for the next TSS.
+
+Receive FIFO
+~~~~~~~~~~~~
+
+The write side runs on clk_smp and the read side on clk_sys. A frame needs its word count plus
+one free words. When the FIFO fills during a frame, the frame is dropped whole: the write pointer
+returns to the reserved descriptor, the 8-bit drop counter of the channel increments (it stops
+at 255) and the decoder ignores the rest of the frame. The write side publishes its pointer only
+when a frame is complete, as a Gray code that steps one word per clk_smp cycle until it reaches
+the frame end, through a two-stage synchronizer. The handler therefore sees only complete frames
+and reads the descriptor before any word of the frame. The read side presents the word at the
+head (``rd_valid``, ``rd_data``); after ``rd_take`` the next word is presented within two clk_sys
+cycles.
+
+The two memories of one channel are cleared together: when either domain is reset, both
+pointers return to zero on both sides and the frames in the FIFO are lost.
+
+Transmit path
+-------------
+
+For every slot in which the node may send, the engine sends a transmit request event to the
+handler at the start of the slot, and starts the encoder at the action point. The handler
+answers through the channel's transmit crossing, first with an answer word and then with the
+payload words. Each word carries the tag of its request (bit 32), so the encoder drops words of
+an earlier request.
+
+.. list-table:: Transmit answer word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 32
+     - tag of the request
+   * - 31
+     - send: 1 sends a frame, 0 sends nothing
+   * - 30
+     - null frame: 1 sends a null frame
+   * - 29
+     - payload preamble indicator
+   * - 28:22
+     - payload length in 16-bit words
+   * - 21:0
+     - zero
+
+At ``tx_start`` the encoder looks at its crossing:
+
+- an answer with the current tag and send set: the frame is sent with the answer's fields, the
+  engine's frame ID, cycle count, sync and startup bits, and the header CRC computed by the
+  encoder. A null frame takes its payload length from ``tx_fallback_length`` and sends zeros.
+  Otherwise each payload word is taken from the crossing when its first bit is due.
+- an answer with send clear: nothing is sent.
+- no answer and ``tx_fallback`` set (a static slot that the node owns): a null frame with
+  ``tx_fallback_length`` is sent.
+- no answer and ``tx_fallback`` clear (a dynamic slot): nothing is sent.
+
+If a payload word has not arrived when its first bit is due, the encoder releases TxEN at once,
+ends the frame without a frame end sequence and pulses ``tx_aborted``. No frame with a valid CRC
+and wrong payload is sent. ``tx_stop`` ends a frame or symbol in the same way. A frame that ends
+normally pulses ``tx_done``, with ``tx_answered`` set when it was built from a handler answer
+with data.
+
+The engine closes every request with exactly one event: ``SENT`` when the frame was completed
+from the answer's data, ``ABORTED`` otherwise (no answer in time, an underrun, a stop, or an
+answer that sent nothing). On ``SENT`` the handler clears the channel's pending bit of the buffer.
+
+.. list-table:: Transmit event
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 27:26
+     - kind: 0 request, 1 sent, 2 aborted
+   * - 25
+     - tag
+   * - 24
+     - static slot
+   * - 23:17
+     - buffer index from the slot lookup
+   * - 16:11
+     - cycle count
+   * - 10:0
+     - slot (frame ID)
+
+Protocol engine
+---------------
+
+Time base
+~~~~~~~~~
+
+A cycle has ``macro_per_cycle`` macroticks of nominally ``micro_per_macro`` microticks. The rate
+correction adds its signed number of microticks per cycle, spread evenly over the cycle's
+macroticks, so that no macrotick differs from the nominal by more than one microtick. The offset
+correction is applied in the network idle time (NIT) of each odd cycle, spread evenly over the
+NIT's macroticks. The cycle count runs from 0 to 63.
+
+.. list-table:: Segments, in macroticks from the cycle start
+   :header-rows: 1
+
+   * - segment
+     - start
+     - contents
+   * - static
+     - 0
+     - slots 1 to ``static_slot_count``, each ``static_slot_length`` long, action point at
+       ``action_point_offset``
+   * - dynamic
+     - ``static_slot_count * static_slot_length``
+     - ``minislot_count`` minislots of ``minislot_length``, action point at
+       ``minislot_action_point``
+   * - symbol window
+     - end of the dynamic segment
+     - ``symbol_window_length``, no transmission
+   * - NIT
+     - ``nit_start``
+     - clock correction terms are computed; offset correction in odd cycles
+
+Each channel has its own dynamic slot counter, which starts at ``static_slot_count + 1``. It
+advances at every minislot boundary while the channel is idle. While a frame is sent or received
+on the channel, it holds, and it advances at the first minislot boundary after the channel is
+idle again. A dynamic frame starts at a minislot action point, and only while at least
+``payload_length`` plus 8 minislots remain in the segment.
+
+Slot lookup and transmit decisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lookup is one 2048-entry table indexed by frame ID, in two 1024x8 banks chosen by ID bit 10.
+An entry holds a valid bit (bit 7) and a buffer index (bits 6:0). The engine reads the entry of
+each channel's next slot during the current slot, reading the two channels on alternate cycles.
+
+The engine also keeps a transmit direction table, two bits (A, B) for each buffer index, loaded
+by the ``TXDIR`` command in the config state. The bit of channel c of index b says that the frame
+IDs whose lookup entry is b are sent by this node on channel c. A slot is a transmit slot on
+channel c when its entry is valid and that bit is set. The key slot of a sync node is always a
+transmit slot on every enabled channel.
+
+In a static transmit slot the engine requests the frame, starts the encoder at the action point
+with ``tx_fallback`` set, and so sends a null frame when the handler has not answered, for
+example while clk_sys is in reset. In any other static slot the node stays silent, whatever the
+handler does. In a dynamic transmit slot the fallback is clear, so an unanswered request sends
+nothing.
+
+Protocol operation control
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - entered by
+     - behaviour
+   * - config (0)
+     - reset, ``CONFIG`` from ready or halt
+     - no transmission or reception; ``TXDIR`` commands accepted
+   * - ready (1)
+     - ``READY`` from config, once the ring node's configuration is taken; end of wakeup
+     - codecs enabled as configured, receive only
+   * - wakeup (2)
+     - ``WAKEUP`` from ready
+     - listens for two cycle lengths; sends ``wakeup_count`` wakeup symbols on
+       ``wakeup_channel`` if the channel stayed idle, otherwise sets ``wakeup_received``; then
+       ready
+   * - startup (3)
+     - ``RUN`` from ready
+     - listen, integration or coldstart, below
+   * - normal active (4)
+     - end of startup
+     - sends in its transmit slots
+   * - normal passive (5)
+     - ``passive_limit`` consecutive odd cycles with a clock correction error
+     - receives only; back to normal active after two consecutive good odd cycles
+   * - halt (6)
+     - ``HALT`` (at the end of the cycle), ``FREEZE`` (at once), ``halt_limit`` consecutive
+       odd cycles with a clock correction error
+     - no transmission; the codecs' transmissions are stopped
+
+Startup. The node listens for up to ``listen_timeout`` microticks. A valid frame with the sync
+and startup bits set, received in the static segment of any enabled channel, is taken for
+integration: the engine sets its cycle count to the frame's, its slot counter to the frame ID,
+and its time so that the frame's time reference point lies at the expected arrival. It then
+checks two whole cycles. If in each of them at least one startup frame arrives within
+``offset_correction_limit`` of the expected point, the node enters normal active. Otherwise it
+listens again.
+
+A coldstart node whose channels stay idle for the listen timeout starts a coldstart, while
+``coldstart_attempts`` remain. It sends a CAS on its enabled channels, starts cycle 0 at the end
+of the CAS plus eleven idle bits, and sends startup frames in its key slot in cycles 0 to 3. In
+cycles 4 to 7 it needs a startup frame from another node in at least one cycle. It then enters
+normal active. Without one it enters normal active alone if ``single_coldstart`` is set, and
+otherwise returns to listening with one attempt fewer. Any frame or CAS received while listening
+restarts the listen timeout.
+
+A command that is not allowed in the current state is refused, and so is ``READY`` while the
+ring domain is in reset. A refused command changes nothing, and a ``READY`` refused for the ring
+sets ``config_error``. If the ring is reset during the configuration handshake, the engine stays
+in config and sets ``config_error``.
+
+Clock synchronization
+~~~~~~~~~~~~~~~~~~~~~
+
+A valid frame with the sync bit set, received in the static segment with its frame ID equal to
+the current slot and its cycle count equal to the current cycle, gives a deviation on its
+channel: the time of its reference point from the slot start, less the expected arrival. A
+positive deviation means that the sender is late against the local clock. The deviations are
+kept for at most 15 sync nodes, identified by frame ID, per channel and per even and odd cycle.
+The node's own sync frames give no value.
+
+At the end of each sync slot the unit updates two running lists of the three smallest and three
+largest values, with a count:
+
+- offset list: for each sync node, the smaller of its two channel deviations in the current
+  cycle (or the one channel's value)
+- rate list, in odd cycles only: for each sync node and channel with a value in both the even and
+  the odd cycle, the difference odd minus even on that channel, and for each node the smaller of
+  its channel differences
+
+Subtracting on one channel before the channels are combined keeps a channel's fixed delay out of
+the rate term, so a channel that fails between the even and the odd cycle does not shift the
+rate.
+
+At the NIT start the fault-tolerant midpoint of each list is computed. For n values, k is 0 for 1
+or 2 values, 1 for 3 to 7 and 2 for 8 or more. The midpoint is the (k+1)-th smallest plus the
+(k+1)-th largest value, halved and rounded toward zero. The offset correction is the offset
+midpoint. After an odd cycle the rate correction becomes the previous rate correction plus the
+rate midpoint. A correction beyond its limit (``offset_correction_limit``,
+``rate_correction_limit``) is clipped to the limit and sets its error flag. A list with no value
+applies no correction of its kind and sets ``sync_missing``. Both corrections and the flags are
+reported in the protocol status.
+
+The running lists make the NIT work a fixed few cycles for each term, whatever the number of sync
+nodes: with 15 sync nodes and a two-macrotick NIT, both terms are ready long before the NIT ends.
+
+Message handler
+---------------
+
+The handler moves words among the receive FIFOs, the message RAM, the transmit crossings and the
+host. Its transfer engine moves one word every two clk_sys cycles while it has work. It serves
+the host and the protocol side (both FIFOs and both transmit channels) per word, round-robin
+when both request, so either side waits at most one move.
+
+Buffers
+~~~~~~~
+
+Message RAM bank 0 holds four header words for each buffer b at word ``4 * b``. Banks 1 to 3 hold
+payload in one 1536-word space at each buffer's data pointer (bank ``1 + pointer[10:9]``, word
+``pointer[8:0]``).
+
+.. list-table:: Header words
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - 0
+     - 10:0
+     - frame ID (for the host; the slot lookup selects the buffer)
+   * - 0
+     - 11, 12
+     - channel A, channel B
+   * - 0
+     - 13
+     - transmit (1) or receive (0)
+   * - 0
+     - 14
+     - payload preamble indicator to send
+   * - 0
+     - 22:16
+     - payload length in 16-bit words
+   * - 0
+     - 29:23
+     - linked buffer for the other channel
+   * - 0
+     - 30
+     - link valid
+   * - 0
+     - 31
+     - interrupt enable
+   * - 1
+     - 10:0
+     - data pointer
+   * - 1
+     - 16:11
+     - cycle base
+   * - 1
+     - 22:17
+     - cycle mask: the buffer serves cycle c when ``(c & mask) == base``
+   * - 2
+     - 31:0
+     - last received header word (receive buffers)
+   * - 3
+     - 10:0
+     - slot of the stored frame
+   * - 3
+     - 16:11
+     - cycle of the stored frame
+   * - 3
+     - 17
+     - channel of the stored frame (0 for A)
+   * - 3
+     - 18
+     - stored frame valid
+   * - 3
+     - 19
+     - last frame of this buffer's slot had an error
+   * - 3
+     - 20
+     - last frame of this buffer's slot was a null frame
+   * - 3
+     - 31:21
+     - epoch of the stored frame, in cycles counted on clk_sys
+
+The host must write all four header words of every buffer that a lookup entry names, with word 3
+cleared, before the engine leaves the config state, because the SRAM powers up with random
+contents. The payload of one buffer is ``ceil(payload_length / 2)`` words, at most 64.
+
+A lookup entry names the first buffer of a frame ID. For a frame on channel c, the handler uses
+that buffer when its channel c bit is set, and otherwise the linked buffer when the link is
+valid. If neither serves channel c, the frame is ignored.
+
+Ownership
+~~~~~~~~~
+
+Every buffer has four status bits: transmit request (TXR), new data (ND), status changed (SC) and
+message lost (ML), and two pending bits, one for each channel.
+
+- A host write to a buffer (header or payload) is refused with ERROR while its TXR is set.
+- Setting TXR sets the pending bit of each channel that the buffer's header enables. ``SENT`` on
+  channel c clears pending c. TXR clears, and the buffer returns to the host, only when both
+  pending bits are clear, so a frame that both channels send is complete on both before the host
+  can change it.
+- A received frame is written only into a buffer whose ND bit is clear. Otherwise it is dropped
+  and ML is set, so the host reads a consistent frame until it clears ND.
+- For a buffer set for both channels, the first valid copy of a slot and cycle is stored and the
+  second is dropped without a flag. A copy counts as the second only when the stored frame came
+  on the other channel with the same slot and cycle, and was stored less than two cycles before
+  (by the epoch in header word 3). A frame of the same slot and cycle 64 or more cycles later is
+  therefore stored.
+
+Receive
+~~~~~~~
+
+For each frame in a FIFO the handler reads the descriptor and then:
+
+1. An error descriptor sets the buffer's SC bit and header word 3 bit 19, and increments the
+   channel's receive error counter.
+2. A null frame (word count 0) sets SC and header word 3 bit 20.
+3. Otherwise the handler selects the buffer by channel and link, reads its header words 0, 1 and 3,
+   and ignores the frame when the buffer transmits, does not serve the channel or the cycle, or
+   holds the other channel's copy of this slot and cycle (above). A buffer with ND set drops the
+   frame and sets ML and SC.
+4. A frame that is taken has its header word written to word 2, its first
+   ``min(word count - 1, ceil(payload_length / 2))`` payload words written from the data pointer,
+   and the rest discarded. Word 3 is then written, and ND and SC are set. With its interrupt
+   enable set the buffer raises the receive interrupt.
+
+Transmit
+~~~~~~~~
+
+On a request the handler selects the buffer by channel and link and reads header words 0 and 1.
+When the buffer transmits, serves the channel and the cycle, and has TXR and the channel's
+pending bit set, it answers with send set, the preamble and payload length from word 0, and then
+the payload words from the data pointer. Otherwise it answers with a null frame in a static slot
+and with send clear in a dynamic slot. On ``ABORTED`` it stops sending words for that request and
+sets nothing else, so the buffer is sent again in its next slot. On ``SENT`` it clears the
+pending bit. When TXR clears, SC is set, and the transmit interrupt is raised when the buffer's
+interrupt enable is set.
+
+Buffer status
+~~~~~~~~~~~~~
+
+The status vectors are ``BUFFER_COUNT`` bits wide. Two priority encoders give the lowest buffer
+with ND set and the lowest with SC set. Each is pipelined over two clk_sys cycles, and its result
+is checked against the vector again before it is shown, so a bit cleared in between is never
+reported.
+
+Ring node
+---------
+
+The ring carries frames of exactly four bytes, one per clk_ring cycle with ``ring_in_valid`` high,
+followed by at least one idle cycle: node ID, register address, command (0 read, 1 write) and
+data. The node forwards every burst one cycle later. A read of this node (ID 0x05) replaces the
+data byte of the forwarded frame with the register's value. A write to this node is executed when
+its burst ends after exactly four bytes. A burst of any other length is forwarded unchanged and
+not executed. The node forwards nothing while in reset, and after reset it forwards and parses
+only from the first burst that starts after an idle cycle, so a frame cut by a reset is never
+executed downstream. An input that was idle in the last reset cycle counts as that idle cycle, so
+a frame that starts in the first cycle after reset is accepted.
+
+The configuration registers are listed in the interface description. When the engine leaves the
+config state it requests the configuration; the ring node copies its registers to a shadow and
+sends the shadow over the configuration crossing, where the engine takes it. Ring writes during
+the handshake change only the working registers.
+
+Pass-through
+------------
+
+``dma_pass`` registers the 73 bits in stage 1 at the west pins and again in stage 2 at the east
+pins, so each transfer appears on the east pins exactly two clk_sys cycles after it entered on
+the west pins. ``dma_out_valid`` is low while clk_sys is in reset. The stages hold no logic
+between them, which leaves a whole cycle for the 2.3 mm crossing.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - port 0 (read and write)
+     - port 1 (read)
+   * - ``g_mram[0..3].u_mram``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - clk_sys, handler and host writes
+     - clk_sys, transmit fetches, header reads and host reads
+   * - ``g_lookup[0..1].u_lookup``
+     - sky130_sram_1kbyte_1rw1r_8x1024_8
+     - clk_sys, host writes in the config state
+     - clk_smp, engine reads one slot ahead
+   * - ``g_channel[0..1].u_rxram``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - clk_smp, decoder writes
+     - clk_sys, handler reads
+
+The macros give read data after the falling clock edge, so read data is registered directly, with
+at most a bank multiplexer in front. A port 0 write and a port 1 read of the same word in the same
+cycle are detected and the read is delayed by one cycle. The SRAM Liberty views are typical only,
+so every figure that rests on SRAM timing is an estimate.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - registers
+   * - clk_sys
+     - 13.333 ns
+     - pass-through, message handler, AHB slave, message RAM, FIFO read sides, lookup writes
+   * - clk_smp
+     - 12.5 ns
+     - codecs, protocol engine, clock synchronization, FIFO write sides, lookup reads
+   * - clk_ring
+     - 40 ns
+     - ring node
+   * - clk_scan
+     - 40 ns
+     - every register, in shift mode
+
+Each functional clock reaches its tree through a ``clock_mux`` whose select is ``scan_mode``. In
+shift mode all three trees are driven by clk_scan. Clock gates (``clock_gate``, test enable on
+``scan_en``) are placed for each codec, for the clock synchronization tables and for the ring
+configuration registers.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - reset
+     - release
+     - what a reset of this domain alone does
+   * - rst_sys_n
+     - synchronous to clk_sys, outside the block
+     - the handler, the host registers, the buffer status and the pass-through are cleared; the
+       crossings are cleared on both sides; the engine sees no answers, so owned static slots send
+       null frames and other slots stay silent; the status copy reads unknown until the engine
+       sends it again
+   * - rst_smp_n
+     - asynchronous, through ``reset_sync``
+     - the codecs and the engine return to config with TxEN released; both FIFOs and all crossings
+       are cleared on both sides; a pending command ends with ERROR; the status copy reads unknown
+       until the engine sends it again
+   * - rst_ring_n
+     - synchronous to clk_ring, outside the block
+     - the ring registers return to zero; an engine that asks for its configuration meanwhile
+       stays in config and sets ``config_error``
+
+Each domain's reset state is synchronized into the others by ``reset_sync`` instances, and every
+crossing clears its toggles on both sides while either side is in reset. The owner of a state
+(the engine for the protocol status) sends it again when the reset ends. In ``scan_mode`` the
+tester drives every reset directly, and ``scan_mode`` changes only while all three resets are
+asserted.
+
+Test
+----
+
+Every flip-flop is replaced by a scan flip-flop after the floorplan and stitched by location
+after global placement into 8 chains of balanced length. Each chain is ordered by clock domain,
+with a lockup latch (sky130_fd_sc_hd__dlxtn) wherever it passes from one tree to another. No chain
+ends on the first stage of a synchronizer. ``scan_out`` is gated by ``scan_mode``.
