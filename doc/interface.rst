@@ -115,9 +115,31 @@ The slave takes an address phase when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htr
 ``ahb_hrdata``, ``ahb_hreadyout`` and ``ahb_hresp`` are registered. Only 32-bit accesses
 (``ahb_hsize`` = 2) to word-aligned addresses are served; any other access gets ERROR.
 ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are ignored, so bursts are served as single
-transfers. ERROR is the usual two-cycle response. Wait states depend on the target: a register
-read or write takes one wait state at most, a message RAM access two to six, and a command
-write completes when the protocol engine has acted on it.
+transfers. ERROR is the usual two-cycle response. Wait states depend on the target, measured
+with no other traffic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - wait states
+   * - register read, register write
+     - 1 (writes take effect before the next transfer)
+   * - ``TXR_SET``
+     - 2
+   * - ``NEXT_ND``, ``NEXT_SC`` read
+     - 1, up to 3 when the encoder's last result has just been cleared
+   * - header word read, write
+     - 5, 2
+   * - payload window read, write
+     - 9, 6
+   * - slot lookup read, write
+     - 4, 1
+   * - ``POC_CMD`` write
+     - until the engine has acted on the command
+
+Host and protocol traffic share the message RAM ports, so each of these can grow by the moves
+that the handler makes in between.
 
 While ``rst_sys_n`` is asserted, ``ahb_hreadyout`` is high and ``ahb_hresp`` is low. An address
 phase in the first cycle after ``rst_sys_n`` rises is accepted and served normally.
@@ -247,8 +269,28 @@ Registers
      - R, write clears
      - bits 15:0 error descriptors from FIFO A, bits 31:16 from FIFO B
 
-Unlisted addresses in the register range give ERROR. ``irq[0]`` is the OR of the enabled status
-bits 0, 1 and 4, and ``irq[1]`` of bits 2 and 3. Both are registered.
+Unlisted addresses in the register range give ERROR. A read of a write-only register returns 0,
+and a write to a read-only register is ignored, both with OKAY. While the status is not known,
+``POC_STATUS`` reads 0x0000000F and ``CORRECTION`` and ``DROPPED`` read 0. ``ND_CLEAR`` and
+``SC_CLEAR`` ignore an index at or above ``BUFFER_COUNT``. ``TXR_SET`` is refused for an index at
+or above ``BUFFER_COUNT``, for a receive buffer, and for a buffer with neither channel bit set,
+judged from a copy of header word 0 bits 11 to 13 that the handler keeps for every buffer (zero
+after reset, so ``TXR_SET`` before word 0 is written is refused). The payload window refuses
+every access while ``BUFSEL`` is at or above ``BUFFER_COUNT``; a payload word past the 1536-word
+space is not written and reads as zero.
+
+``HANDLER_WORDS`` counts, in each cycle, a granted message RAM read, a granted message RAM write,
+and each FIFO word or transmit event taken without a RAM write. ``HANDLER_BUSY`` counts the cycles
+in which a host RAM access is pending, a receive job is active or its FIFO shows a word, or a
+transmit job has an event, a header read or a payload fetch to make. A transmit job that waits only
+for its crossing does not count as busy. Both counters are 32 bits and wrap.
+
+``IRQ_STATUS`` bit 0 is set by any change of the state that ``POC_STATUS`` shows (15 included), so
+it is set when the status first becomes known after a reset. Bit 1 is set by a rising
+``config_error``, ``sync_missing``, limit error or transmit error flag. Bit 4 and the epoch step
+when the known cycle count changes. Bit 2 is set when a frame is stored in a buffer with its
+interrupt enable set, and bit 3 when such a buffer's TXR clears after sending. ``irq[0]`` is the
+OR of the enabled status bits 0, 1 and 4, and ``irq[1]`` of bits 2 and 3. Both are registered.
 
 Commands
 ~~~~~~~~

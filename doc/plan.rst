@@ -82,13 +82,15 @@ Dynamic frames are coded like static ones, without a dynamic trailing sequence. 
 idle after eleven consecutive high bits.
 
 The receiver's time reference point (``rx_trp``) is asserted exactly 10 clk_smp cycles after the
-rising edge of the FSS reaches the RxD pin. The encoder drives the first TSS bit on TxD, with
-TxEN asserted, at the first clk_smp edge after ``tx_start``. A node that sends its frame at its
-action point is therefore seen by a receiver with the same schedule at
-``action_point_offset * micro_per_macro + 8 * tss_length + 10`` microticks after the slot start,
-plus the propagation delay. The configuration field ``decoding_delay`` holds
-``8 * tss_length + 10`` plus the propagation delay, so the expected arrival is
-``action_point_offset * micro_per_macro + decoding_delay``.
+rising edge of the FSS reaches the RxD pin. The engine asserts ``tx_start`` four cycles after the
+macrotick boundary of the action point, and the encoder drives the first TSS bit on TxD, with
+TxEN asserted, at the next clk_smp edge. A frame therefore leaves 5 microticks after the action
+point, and a receiver with the same schedule sees its reference point at
+``action_point_offset * micro_per_macro + 5 + 8 * tss_length + 10`` microticks after the slot
+start, plus the propagation delay. The configuration field ``decoding_delay`` holds
+``8 * tss_length + 10`` plus the propagation delay, and the expected arrival is
+``action_point_offset * micro_per_macro + 5 + decoding_delay``. A cluster node that sends 5
+microticks after its own action point is measured with a deviation of zero.
 
 Symbols
 ~~~~~~~
@@ -324,7 +326,8 @@ Each channel has its own dynamic slot counter, which starts at ``static_slot_cou
 advances at every minislot boundary while the channel is idle. While a frame is sent or received
 on the channel, it holds, and it advances at the first minislot boundary after the channel is
 idle again. A dynamic frame starts at a minislot action point, and only while at least
-``payload_length`` plus 8 minislots remain in the segment.
+``payload_length_static`` plus 8 minislots remain in the segment. Outside the static and dynamic
+segments the slot outputs to the codecs read slot 0 with no buffer.
 
 Slot lookup and transmit decisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -344,6 +347,15 @@ with ``tx_fallback`` set, and so sends a null frame when the handler has not ans
 example while clk_sys is in reset. In any other static slot the node stays silent, whatever the
 handler does. In a dynamic transmit slot the fallback is clear, so an unanswered request sends
 nothing.
+
+A request is issued only while clk_sys is out of reset and the channel's two-entry event queue
+has room for the request and its closing event; otherwise a static transmit slot sends its null
+frame without a request. The tag toggles at every transmit slot, with or without a request, so a
+late answer never matches a later slot. The key slot of a sync node without a valid lookup entry
+sends a null frame without a request. A request that cannot start (a stop, the end of the slot, a
+change of state) is closed as ``ABORTED`` at once. Otherwise it is closed on ``tx_done`` or
+``tx_aborted``, or as ``ABORTED`` when ``tx_busy`` stays low for three cycles after
+``tx_start``.
 
 Protocol operation control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -380,20 +392,31 @@ Protocol operation control
      - no transmission; the codecs' transmissions are stopped
 
 Startup. The node listens for up to ``listen_timeout`` microticks. A valid frame with the sync
-and startup bits set, received in the static segment of any enabled channel, is taken for
-integration: the engine sets its cycle count to the frame's, its slot counter to the frame ID,
+and startup bits set and a frame ID from 1 to ``static_slot_count``, received on any enabled
+channel, is taken for integration: the engine sets its cycle count to the frame's, its slot counter to the frame ID,
 and its time so that the frame's time reference point lies at the expected arrival. It then
-checks two whole cycles. If in each of them at least one startup frame arrives within
-``offset_correction_limit`` of the expected point, the node enters normal active. Otherwise it
-listens again.
+checks two whole cycles, after the partial cycle in which it integrated, without sending. If in
+each of them at least one startup frame arrives within ``offset_correction_limit`` of the
+expected point, the node enters normal active. Otherwise it listens again.
 
 A coldstart node whose channels stay idle for the listen timeout starts a coldstart, while
 ``coldstart_attempts`` remain. It sends a CAS on its enabled channels, starts cycle 0 at the end
-of the CAS plus eleven idle bits, and sends startup frames in its key slot in cycles 0 to 3. In
-cycles 4 to 7 it needs a startup frame from another node in at least one cycle. It then enters
+of the CAS plus eleven idle bits (88 microticks), and sends startup frames in its key slot in
+every cycle from 0 on, so that other nodes can integrate. In cycles 4 to 7 it needs a startup
+frame from another node, in its slot and cycle and within the offset limit, in at least one
+cycle. It then enters
 normal active. Without one it enters normal active alone if ``single_coldstart`` is set, and
-otherwise returns to listening with one attempt fewer. Any frame or CAS received while listening
-restarts the listen timeout.
+otherwise returns to listening with one attempt fewer. Activity on an enabled channel, a CAS or
+a header received while listening restarts the listen timeout. With no attempts left the node
+keeps listening and can still integrate.
+
+``HALT`` is acknowledged at once and takes effect at the next cycle start, or at once while the
+time base is stopped (listening or sending the CAS). ``WAKEUP`` is refused when the wakeup channel
+is not enabled. A wakeup symbol received on an enabled channel in ready or during the wakeup
+listen sets ``wakeup_received``. ``TXDIR`` with an index at or above ``BUFFER_COUNT`` is refused.
+The error that counts toward ``passive_limit`` and ``halt_limit`` is a rate or offset limit error
+at an odd cycle's NIT, counted in normal active and passive only; a limit of zero disables its
+transition, and halt is checked before passive.
 
 A command that is not allowed in the current state is refused, and so is ``READY`` while the
 ring domain is in reset. A refused command changes nothing, and a ``READY`` refused for the ring
@@ -408,7 +431,8 @@ the current slot and its cycle count equal to the current cycle, gives a deviati
 channel: the time of its reference point from the slot start, less the expected arrival. A
 positive deviation means that the sender is late against the local clock. The deviations are
 kept for at most 15 sync nodes, identified by frame ID, per channel and per even and odd cycle.
-The node's own sync frames give no value.
+A sync node's own sync frames (frame ID equal to ``key_slot_id``) give no value. Deviations
+are 16-bit signed microtick values, saturated.
 
 At the end of each sync slot the unit updates two running lists of the three smallest and three
 largest values, with a count:
@@ -427,10 +451,17 @@ At the NIT start the fault-tolerant midpoint of each list is computed. For n val
 or 2 values, 1 for 3 to 7 and 2 for 8 or more. The midpoint is the (k+1)-th smallest plus the
 (k+1)-th largest value, halved and rounded toward zero. The offset correction is the offset
 midpoint. After an odd cycle the rate correction becomes the previous rate correction plus the
-rate midpoint. A correction beyond its limit (``offset_correction_limit``,
-``rate_correction_limit``) is clipped to the limit and sets its error flag. A list with no value
-applies no correction of its kind and sets ``sync_missing``. Both corrections and the flags are
-reported in the protocol status.
+rate midpoint. A correction whose magnitude exceeds its limit (``offset_correction_limit``,
+``rate_correction_limit``; the rate limit applies to the accumulated rate correction) is clipped
+to the limit and sets its error flag; a value equal to the limit sets no flag. The offset term is
+computed at every NIT and applied in odd cycles only. An empty offset list gives an offset
+correction of zero and sets ``sync_missing``; after an odd cycle an empty rate list also sets
+``sync_missing`` and leaves the rate correction unchanged. Both corrections and the flags are
+reported in the protocol status; the flags describe the last computation.
+
+The configuration must keep ``rate_correction_limit`` below ``macro_per_cycle``,
+``micro_per_macro`` at 8 or more, and the offset limit within what the NIT can absorb: a
+macrotick is shortened by at most ``(micro_per_macro - 2) / 2`` microticks.
 
 The running lists make the NIT work a fixed few cycles for each term, whatever the number of sync
 nodes: with 15 sync nodes and a two-macrotick NIT, both terms are ready long before the NIT ends.
@@ -546,16 +577,20 @@ Receive
 
 For each frame in a FIFO the handler reads the descriptor and then:
 
-1. An error descriptor sets the buffer's SC bit and header word 3 bit 19, and increments the
-   channel's receive error counter.
-2. A null frame (word count 0) sets SC and header word 3 bit 20.
+1. An error descriptor sets the SC bit of the descriptor's buffer (no channel or link selection)
+   and header word 3 bit 19, clearing bit 20, and increments the channel's receive error counter
+   (saturating at 0xFFFF).
+2. A null frame (word count 0) sets SC and header word 3 bit 20, clearing bit 19. A descriptor
+   whose buffer index is at or above ``BUFFER_COUNT`` is discarded.
 3. Otherwise the handler selects the buffer by channel and link, reads its header words 0, 1 and 3,
    and ignores the frame when the buffer transmits, does not serve the channel or the cycle, or
    holds the other channel's copy of this slot and cycle (above). A buffer with ND set drops the
-   frame and sets ML and SC.
+   frame and sets ML and SC, without an interrupt. Frames from both channels for one buffer are
+   handled one after the other, channel A first on a tie.
 4. A frame that is taken has its header word written to word 2, its first
    ``min(word count - 1, ceil(payload_length / 2))`` payload words written from the data pointer,
-   and the rest discarded. Word 3 is then written, and ND and SC are set. With its interrupt
+   and the rest discarded. Word 3 is then written with bits 19 and 20 clear, and ND and SC are
+   set. With its interrupt
    enable set the buffer raises the receive interrupt.
 
 Transmit
