@@ -204,8 +204,16 @@ written to the FIFO in this order:
      - zero
 
 A frame with an error keeps only its descriptor, with the error bit set and a word count of zero.
-A null frame keeps only its descriptor, with a word count of zero. After a coding error the
-decoder waits for the channel to be idle before it looks for the next TSS.
+A null frame keeps only its descriptor, with a word count of zero. A header CRC error ends the
+frame at once. After a coding error or a header CRC error the decoder waits for the channel to be
+idle before it looks for the next TSS. A TSS of 1 to ``tss_length + 1`` low bits is accepted, and
+the bit strobe is realigned at the TSS falling edge and at every BSS falling edge.
+
+The codec reports to the engine: ``rx_header_valid`` one cycle after the last header bit when the
+header CRC is correct, with the header fields held until the next frame's header starts;
+``rx_frame_end`` at the end of every frame, also after an error, with ``rx_frame_ok`` set when
+there was no coding error and both CRCs were correct (a wrong frame ID or cycle count sets only
+the descriptor's error bit); ``rx_null_bit`` as received, so 0 marks a null frame.
 
 Receive FIFO
 ~~~~~~~~~~~~
@@ -620,8 +628,10 @@ The ring carries frames of exactly four bytes, one per clk_ring cycle with ``rin
 followed by at least one idle cycle: node ID, register address, command (0 read, 1 write) and
 data. The node forwards every burst one cycle later. A read of this node (ID 0x05) replaces the
 data byte of the forwarded frame with the register's value. A write to this node is executed when
-its burst ends after exactly four bytes. A burst of any other length is forwarded unchanged and
-not executed. The node forwards nothing while in reset, and after reset it forwards and parses
+its burst ends after exactly four bytes. A burst of any other length is forwarded and not
+executed; with one cycle of forwarding delay the node cannot know the length in time, so a longer
+burst that begins as a read of this node has its fourth byte replaced, and the nodes downstream
+discard it by its length. Command bytes other than 0 and 1 do nothing. The node forwards nothing while in reset, and after reset it forwards and parses
 only from the first burst that starts after an idle cycle, so a frame cut by a reset is never
 executed downstream. An input that was idle in the last reset cycle counts as that idle cycle, so
 a frame that starts in the first cycle after reset is accepted.
