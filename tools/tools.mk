@@ -1,0 +1,13 @@
+THREADS := 4
+
+SYNTH := gatesyn
+SYNTH_RUN := $(SYNTH) tools/synth.tcl $(THREADS)
+
+PNR := laypnr -threads $(THREADS) -no_init -no_splash -exit
+
+SIM := poppy
+SIM_RUN := $(SIM) sim --threads $(THREADS)
+
+EQUIV := eqcheck
+EQUIV_SCRIPT := tools/eqcheck
+EQUIV_RUN := python3 $(EQUIV_SCRIPT) --synth "$(SYNTH)" --equiv "$(EQUIV)" --threads $(THREADS)
