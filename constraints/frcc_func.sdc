@@ -1,0 +1,116 @@
+source /opt/signoff/sdc.tcl
+
+# clk_sys
+create_clock -name clk_sys -period 13.333 [get_ports clk_sys]
+set_clock_uncertainty -setup 0.4 [get_clocks clk_sys]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_sys]
+
+# clk_smp
+create_clock -name clk_smp -period 12.5 [get_ports clk_smp]
+set_clock_uncertainty -setup 0.4 [get_clocks clk_smp]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_smp]
+
+# clk_ring
+create_clock -name clk_ring -period 40.0 [get_ports clk_ring]
+set_clock_uncertainty -setup 1.0 [get_clocks clk_ring]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_ring]
+
+# once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# functional mode
+# scan_mode low selects the functional clock at each clock mux and the synchronized resets
+set_case_analysis 0 [get_ports scan_mode]
+# scan_en low keeps every scan flop on its data input and leaves the clock gates to their enables
+set_case_analysis 0 [get_ports scan_en]
+# scan_in reaches only the scan inputs of the chains, which scan_en low leaves unselected
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
+# drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_load 0.020 [get_ports {fr_a_txd fr_a_txen_n fr_b_txd fr_b_txen_n}]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set sram_cells [get_lib_cells */sky130_sram_*]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# slew limit
+# the macros' address and mask pins carry a 0.04 ns limit that no cell meets, so the run-time views drop it
+# and these pins are held to the design's limit; 0.75 ns is half the cells' own and stays near the range
+# over which the macros were characterized
+set_max_transition 0.75 [current_design]
+
+# clk_sys interfaces
+set sys_clock [at_mean_arrival clk_sys]
+
+# pass-through
+set dma_inputs [get_ports {dma_in_data[*] dma_in_ecc[*] dma_in_valid}]
+set_input_delay {*}$sys_clock -max 5.3 $dma_inputs
+set_input_delay {*}$sys_clock -min 0.4 $dma_inputs
+set dma_outputs [get_ports {dma_out_data[*] dma_out_ecc[*] dma_out_valid}]
+set_output_delay {*}$sys_clock -max 6.0 $dma_outputs
+set_output_delay {*}$sys_clock -min -0.3 $dma_outputs
+
+# AHB-Lite slave, its reset and the interrupts
+set ahb_inputs [get_ports {rst_sys_n ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hmastlock ahb_hwdata[*] ahb_hready}]
+set_input_delay {*}$sys_clock -max 6.7 $ahb_inputs
+set_input_delay {*}$sys_clock -min 0.0 $ahb_inputs
+set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp irq[*]}]
+set_output_delay {*}$sys_clock -max 6.0 $ahb_outputs
+set_output_delay {*}$sys_clock -min 0.0 $ahb_outputs
+
+# clk_smp interfaces
+set smp_clock [at_mean_arrival clk_smp]
+
+# FlexRay transmitters
+set flexray_outputs [get_ports {fr_a_txd fr_a_txen_n fr_b_txd fr_b_txen_n}]
+set_output_delay {*}$smp_clock -max 5.0 $flexray_outputs
+set_output_delay {*}$smp_clock -min 0.0 $flexray_outputs
+
+# clk_ring interfaces
+set ring_clock [at_mean_arrival clk_ring]
+
+# configuration ring and its reset
+set ring_inputs [get_ports {rst_ring_n ring_in_valid ring_in_data[*]}]
+set_input_delay {*}$ring_clock -max 16.0 $ring_inputs
+set_input_delay {*}$ring_clock -min 0.0 $ring_inputs
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay {*}$ring_clock -max 16.0 $ring_outputs
+set_output_delay {*}$ring_clock -min 0.0 $ring_outputs
+
+# asynchronous inputs
+# the receive lines and the sample-clock reset enter through two-stage synchronizers, so hold is
+# meaningless; one sample period bounds the wire to the first stage. The zero input delay only gives
+# their endpoints a clock, so that a check for unconstrained endpoints does not take them as open.
+set async_inputs [get_ports {fr_a_rxd fr_b_rxd rst_smp_n}]
+set_input_delay -clock clk_smp 0.0 $async_inputs
+set_max_delay 12.5 -ignore_clock_latency -from $async_inputs
+set_false_path -hold -from $async_inputs
+
+# clk_sys and clk_smp crossings
+# every path between the two clocks ends in a synchronizer or in data held by a toggle handshake;
+# one sample period keeps the skew across a Gray pointer's bits below one write clock
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_sys] -to [get_clocks clk_smp]
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_sys]
+set_false_path -hold -from [get_clocks clk_sys] -to [get_clocks clk_smp]
+set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_sys]
+
+# clk_ring and clk_smp crossings
+# the configuration handshake and the reset state cross through synchronizers with held data,
+# bounded by the faster clock's period
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_smp]
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_smp]
+set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_ring]
+
+# resets into clk_smp
+# rst_sys_n and rst_ring_n reach clk_smp only at the clear pins of a reset synchronizer, and their port
+# budgets count inside the bound, so each gets one sample period on top of its budget
+set_max_delay 19.2 -ignore_clock_latency -from [get_ports rst_sys_n] -to [get_clocks clk_smp]
+set_max_delay 28.5 -ignore_clock_latency -from [get_ports rst_ring_n] -to [get_clocks clk_smp]
