@@ -16,8 +16,9 @@ foreach lef [lsort [glob $kit/sky130_sram_*.lef]] {
 
 # cells left out
 set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s*}
-# the layout swaps in scan flops after the floorplan
-set_dont_use {sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*}
+# the layout swaps in scan flops after the floorplan; enable flops would become sedfxtp, which is
+# slower than a mux ahead of sdfxtp on the slow corner
+set_dont_use {sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf*}
 # clock gates are sdlclkp alone, whose test enable the scan step ties to scan_en
 set_dont_use {sky130_fd_sc_hd__dlclkp* sky130_fd_sc_hd__dlxb* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlrt* sky130_fd_sc_hd__dlrb*}
 
