@@ -1,0 +1,254 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import math
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from lefdef import placed_size, read_lef, read_netlist_instances, transform  # noqa: E402
+
+BANK = "sky130_sram_2kbyte_1rw1r_32x512_8"
+LOOKUP = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+FIFO = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+SITE_WIDTH = 0.46
+ROW_HEIGHT = 2.72
+GRID = 0.005
+
+UNTURNED = ("R0", "MX", "MY", "R180")
+TURNED = ("R90", "R270")
+
+PORT0 = re.compile(r"^(clk0|csb0|web0|wmask0|addr0|din0|dout0)")
+PORT1 = re.compile(r"^(clk1|csb1|addr1|dout1)")
+
+
+def setting(name, default=None):
+    value = os.environ.get(name, default)
+    if value is None:
+        sys.exit(f"floorplan: setting {name} is not given")
+    return value
+
+
+def snap(value, step, mode="round"):
+    count = value / step
+    if mode == "up":
+        count = math.ceil(count - 1e-6)
+    elif mode == "down":
+        count = math.floor(count + 1e-6)
+    else:
+        count = round(count)
+    return round(count * step, 4)
+
+
+def find(instances, master, pattern):
+    # macro instances of one master, by the number in their instance path
+    found = {}
+    for name, cell in instances:
+        if cell != master:
+            continue
+        index = re.search(pattern, name)
+        if not index:
+            sys.exit(f"floorplan: {name} of {master} does not match {pattern}")
+        found[int(index.group(1))] = name
+    return found
+
+
+def pin_centres(master, orient, origin):
+    # signal pin centres of a placed macro, by port
+    ports = {0: [], 1: []}
+    for pin in master.pins.values():
+        if pin.use in ("POWER", "GROUND") or not pin.rects:
+            continue
+        port = 0 if PORT0.match(pin.name) else 1 if PORT1.match(pin.name) else None
+        if port is None:
+            continue
+        _, (x1, y1, x2, y2) = pin.rects[0]
+        x, y = transform(orient, (x1 + x2) / 2, (y1 + y2) / 2, master.width, master.height)
+        ports[port].append((origin[0] + x, origin[1] + y))
+    return ports
+
+
+def best_orientation(master, choices, origin_of, targets):
+    # the orientation that brings each port's pins closest to the logic that it serves
+    scores = []
+    for orient in choices:
+        ports = pin_centres(master, orient, origin_of(orient))
+        cost = 0.0
+        for port, (tx, ty) in targets.items():
+            cost += sum(abs(x - tx) + abs(y - ty) for x, y in ports[port])
+        scores.append((cost, orient))
+    return min(scores)[1]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--geometry", required=True)
+    args = parser.parse_args()
+
+    masters = read_lef(args.lef)
+    instances = read_netlist_instances(args.netlist)
+
+    utilization = float(setting("CORE_UTILIZATION")) / 100
+    aspect = float(setting("CORE_ASPECT_RATIO"))
+    halo = float(setting("MACRO_PLACE_HALO").split()[0])
+    channel = float(setting("MACRO_PLACE_CHANNEL").split()[0])
+    margin = float(setting("CORE_MARGIN"))
+    growth = float(setting("PLACE_GROWTH_PERCENT")) / 100
+    top_pitch, top_offset = (float(v) for v in setting("MACRO_TOP_GRID").split())
+    tap_cell = setting("TAP_CELL_NAME")
+    tap_distance = float(setting("TAP_DISTANCE"))
+
+    # cell area of the netlist, and what scan adds
+    cell_area = 0.0
+    scan_area = 0.0
+    cells = 0
+    flops = 0
+    for name, cell in instances:
+        master = masters.get(cell)
+        if master is None:
+            sys.exit(f"floorplan: no LEF for {cell} ({name})")
+        if master.kind.startswith("BLOCK"):
+            continue
+        area = master.width * master.height
+        cell_area += area
+        cells += 1
+        twin = re.sub(r"__(e?)df", lambda m: "__sedf" if m.group(1) else "__sdf", cell)
+        if twin != cell:
+            flops += 1
+            scan_area += masters[twin].width * masters[twin].height - area
+    # taps and end caps, taken as one tap width in every tap distance of row
+    tap_area_share = masters[tap_cell].width / tap_distance
+    needed = (cell_area + scan_area) * (1 + growth)
+    needed /= 1 - tap_area_share
+
+    # macros by role
+    banks = find(instances, BANK, r"g_mram\[(\d+)\]")
+    lookups = find(instances, LOOKUP, r"g_lookup\[(\d+)\]")
+    fifos = find(instances, FIFO, r"g_channel\[(\d+)\]")
+    if sorted(banks) != [0, 1, 2, 3] or sorted(lookups) != [0, 1] or sorted(fifos) != [0, 1]:
+        sys.exit(f"floorplan: expected four banks, two lookups and two FIFOs, found {banks} {lookups} {fifos}")
+    bank, lookup, fifo = masters[BANK], masters[LOOKUP], masters[FIFO]
+
+    # widths of the two tiers at the least channels
+    bank_width = bank.height
+    north_least = 4 * bank_width + 5 * channel
+    south_least = 2 * (fifo.width + lookup.width) + 5 * channel
+    macro_area = sum((m.width + 2 * halo) * (m.height + 2 * halo) for m in [bank] * 4 + [lookup] * 2 + [fifo] * 2)
+    free_needed = needed / utilization
+    core_area = macro_area + free_needed
+
+    # four site steps of rounding are lost when the columns are put on the site grid
+    width = max(north_least, south_least, math.sqrt(core_area / aspect)) + 4 * SITE_WIDTH
+    width = snap(width, SITE_WIDTH, "up")
+    least_height = 3 * channel + bank.width + lookup.height
+    height = max(least_height, core_area / width)
+
+    # most of the extra height goes to the band between the tiers, where the ports of the banks and
+    # lookups meet the handler and the pass-through crosses; split evenly with the band below the
+    # south tier, the corners of the banks were over their routing capacity
+    extra = height - least_height
+    middle_band = channel + 0.7 * extra
+    north_channel = channel
+
+    die_width = snap(width + 2 * margin, SITE_WIDTH, "up")
+    core_x0 = snap(margin, SITE_WIDTH, "up")
+    core_y0 = snap(margin, ROW_HEIGHT, "up")
+    rows = math.ceil(height / ROW_HEIGHT)
+    core_x1 = core_x0 + snap(width, SITE_WIDTH, "up")
+    core_y1 = round(core_y0 + rows * ROW_HEIGHT, 4)
+    die_height = snap(core_y1 + margin, ROW_HEIGHT, "up")
+
+    def top_on_grid(top, mode):
+        return round(snap(top - top_offset, top_pitch, mode) + top_offset, 4)
+
+    # north tier: banks turned, with their top edges on the routing grid below the north channel
+    bank_top = top_on_grid(core_y1 - north_channel, "down")
+    bank_y = round(bank_top - bank.width, 4)
+    middle_top = bank_y
+
+    # each tier from both edges inwards on the site grid, so that rounding only widens the centre
+    def columns(widths):
+        left = [snap(core_x0 + channel, SITE_WIDTH, "up")]
+        left.append(snap(left[0] + widths[0] + channel, SITE_WIDTH, "up"))
+        right = [snap(core_x1 - channel - widths[3], SITE_WIDTH, "down")]
+        right.insert(0, snap(right[0] - channel - widths[2], SITE_WIDTH, "down"))
+        return left + right
+
+    north_x = columns([bank_width] * 4)
+    south_band_top = middle_top - middle_band - lookup.height
+    south_band = south_band_top - core_y0
+    south_x = columns([fifo.width, lookup.width, lookup.width, fifo.width])
+
+    # where each port's logic lies
+    middle_y = (middle_top + south_band_top + lookup.height) / 2
+    handler = (core_x0 + width / 2, middle_y)
+    engine = (core_x0 + width / 2, core_y0 + south_band / 2)
+    codec = {0: (south_x[0] + fifo.width / 2, core_y0 + south_band / 2),
+             1: (south_x[3] + fifo.width / 2, core_y0 + south_band / 2)}
+
+    placements = []
+    for index in range(4):
+        def origin(orient, index=index):
+            return (north_x[index], bank_y)
+        orient = best_orientation(bank, TURNED, origin, {0: handler, 1: handler})
+        placements.append((banks[index], BANK, north_x[index], bank_y, orient))
+
+    def south_origin(x, master):
+        def origin(orient):
+            _, height = placed_size(master, orient)
+            return (x, top_on_grid(south_band_top + height, "up") - height)
+        return origin
+
+    for channel_index, x in ((0, south_x[0]), (1, south_x[3])):
+        origin = south_origin(x, fifo)
+        orient = best_orientation(fifo, UNTURNED, origin, {0: codec[channel_index], 1: handler})
+        placements.append((fifos[channel_index], FIFO, *origin(orient), orient))
+    for lookup_index, x in ((0, south_x[1]), (1, south_x[2])):
+        origin = south_origin(x, lookup)
+        orient = best_orientation(lookup, UNTURNED, origin, {0: handler, 1: engine})
+        placements.append((lookups[lookup_index], LOOKUP, *origin(orient), orient))
+
+    with open(args.tcl, "w") as out:
+        out.write(f"set die_area {{0 0 {die_width} {die_height}}}\n")
+        out.write(f"set core_area {{{core_x0} {core_y0} {round(core_x1, 4)} {core_y1}}}\n")
+        out.write("set macros {\n")
+        for name, _, x, y, orient in placements:
+            out.write(f"  {{{{{name}}} {snap(x, GRID)} {snap(y, GRID)} {orient}}}\n")
+        out.write("}\n")
+
+    geometry = {
+        "die": [0, 0, die_width, die_height],
+        "middle_band": [round(south_band_top + lookup.height, 3), round(middle_top, 3)],
+        "north_centre": [north_x[1] + bank_width, north_x[2]],
+        "south_centre": [south_x[1] + lookup.width, south_x[2]],
+        "codec": {str(k): list(v) for k, v in codec.items()},
+    }
+    with open(args.geometry, "w") as out:
+        json.dump(geometry, out, indent=1)
+
+    with open(args.report, "w") as out:
+        out.write(f"netlist cell area           {cell_area / 1e6:.4f} mm2 ({cells} cells, {flops} flops)\n")
+        out.write(f"scan flop growth            {scan_area / 1e6:.4f} mm2\n")
+        out.write(f"repair, tree, hold growth   {growth * 100:.0f} %\n")
+        out.write(f"taps and end caps           {tap_area_share * 100:.1f} % of row area\n")
+        out.write(f"expected cell area          {needed / 1e6:.4f} mm2\n")
+        out.write(f"macros with keep-outs       {macro_area / 1e6:.4f} mm2\n")
+        out.write(f"free area at {utilization * 100:.0f} %          {free_needed / 1e6:.4f} mm2\n")
+        out.write(f"core                        {core_x1 - core_x0:.2f} x {core_y1 - core_y0:.2f} um "
+                  f"({(core_x1 - core_x0) * (core_y1 - core_y0) / 1e6:.3f} mm2, aspect {(core_x1 - core_x0) / (core_y1 - core_y0):.2f})\n")
+        out.write(f"least widths                north tier {north_least:.1f} um, south tier {south_least:.1f} um\n")
+        out.write(f"die                         {die_width} x {die_height} um\n")
+        out.write(f"middle band                 {middle_band:.1f} um, south band {south_band:.1f} um\n")
+        for name, cell, x, y, orient in placements:
+            _, height = placed_size(masters[cell], orient)
+            out.write(f"{name:34s} {orient:5s} {x:9.3f} {y:9.3f}  top {y + height:9.3f}\n")
+
+
+if __name__ == "__main__":
+    main()

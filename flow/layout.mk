@@ -1,0 +1,140 @@
+LAYOUT_DIR := build/frcc/layout
+LAYOUT_SOURCE_NETLIST ?= build/frcc/synth/frcc.v
+KIT_DIR ?= build/kit
+PYTHON ?= python3
+OPENROAD ?= openroad
+IMAGE_CONVERT ?= convert
+
+LAYOUT_NETLIST := $(LAYOUT_DIR)/5_placed.v
+PLACED_DEF := $(LAYOUT_DIR)/5_placed.def
+
+# kit and design
+export PYTHONDONTWRITEBYTECODE := 1
+export DESIGN_NAME := frcc
+export LAYOUT_DIR
+export LAYOUT_SOURCE_NETLIST
+export FLOW_DIR := flow
+export LAYOUT_THREADS := 8
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+export TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+export SC_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+export ADDITIONAL_LEFS = $(sort $(wildcard $(KIT_DIR)/sky130_sram_*.lef))
+export LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  $(sort $(wildcard $(KIT_DIR)/sky130_sram_*.lib))
+export SDC_FILE := constraints/frcc_func.sdc
+
+# floorplan
+export CORE_UTILIZATION := 45
+export CORE_ASPECT_RATIO := 0.667
+export CORE_MARGIN := 10
+export PLACE_GROWTH_PERCENT := 25
+export MACRO_PLACE_HALO := 10 10
+export MACRO_PLACE_CHANNEL := 60 60
+export MACRO_TOP_GRID := 6.9 0.8
+export PLACE_SITE := unithd
+export TAP_CELL_NAME := sky130_fd_sc_hd__tapvpwrvgnd_1
+export ENDCAP_CELL_NAME := sky130_fd_sc_hd__decap_3
+export TAP_DISTANCE := 14
+export IO_PLACER_H := met3
+export IO_PLACER_V := met2
+export MIN_ROUTING_LAYER := met1
+export MAX_ROUTING_LAYER := met4
+
+# scan
+export SCAN_CHAINS := 8
+export SCAN_LOCKUP_CELL := sky130_fd_sc_hd__dlxtn_1
+export SCAN_OUT_GATE_CELL := sky130_fd_sc_hd__and2_1
+export SCAN_SYNC_FIRST_STAGE := (^|\.)stage1($$|\$$|\[)
+
+# placement
+export PLACE_DENSITY := 0.60
+export GPL_TIMING_DRIVEN := 1
+export GPL_ROUTABILITY_DRIVEN := 1
+export MAX_FANOUT := 24
+export SLEW_MARGIN := 20
+export CAP_MARGIN := 20
+export SETUP_SLACK_MARGIN := 0.0
+export TNS_END_PERCENT := 100
+export DONT_USE_CELLS := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*
+
+LAYOUT_KIT_SETTINGS := DESIGN_NAME LAYOUT_THREADS TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES SDC_FILE
+FLOORPLAN_SETTINGS := CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PLACE_GROWTH_PERCENT MACRO_PLACE_HALO \
+  MACRO_PLACE_CHANNEL MACRO_TOP_GRID PLACE_SITE TAP_CELL_NAME ENDCAP_CELL_NAME TAP_DISTANCE IO_PLACER_H IO_PLACER_V
+PLACE_SETTINGS := PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  DONT_USE_CELLS
+STITCH_SETTINGS := SCAN_CHAINS SCAN_LOCKUP_CELL SCAN_OUT_GATE_CELL SCAN_SYNC_FIRST_STAGE
+REPAIR_SETTINGS := MAX_FANOUT SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT MIN_ROUTING_LAYER \
+  MAX_ROUTING_LAYER DONT_USE_CELLS TAP_CELL_NAME ENDCAP_CELL_NAME
+
+# a stage reruns when the content of its inputs or its settings change, not their dates; each stamp
+# is rewritten only when their hashes and values differ
+define layout_stamp
+	@mkdir -p $(LAYOUT_DIR)
+	@{ sha256sum $(1); $(foreach name,$(LAYOUT_KIT_SETTINGS) $(2),echo '$(name)=$($(name))';) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+LAYOUT_KIT = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(LIB_FILES)
+
+$(LAYOUT_DIR)/floorplan.stamp: FORCE
+	$(call layout_stamp,$(LAYOUT_SOURCE_NETLIST) $(LAYOUT_KIT) $(SDC_FILE) flow/setup.tcl flow/floorplan.tcl \
+	  flow/floorplan.py flow/pins.py flow/lefdef.py,LAYOUT_SOURCE_NETLIST $(FLOORPLAN_SETTINGS))
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/floorplan.stamp
+	$(PYTHON) flow/floorplan.py --netlist $(LAYOUT_SOURCE_NETLIST) --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --tcl $(LAYOUT_DIR)/floorplan_geometry.tcl --geometry $(LAYOUT_DIR)/floorplan_geometry.json \
+	  --report $(LAYOUT_DIR)/floorplan.txt
+	$(PYTHON) flow/pins.py --netlist $(LAYOUT_SOURCE_NETLIST) --geometry $(LAYOUT_DIR)/floorplan_geometry.json \
+	  --tcl $(LAYOUT_DIR)/pins.tcl --table $(LAYOUT_DIR)/pin_order.csv --pins $(LAYOUT_DIR)/pins.csv
+	$(PNR) flow/floorplan.tcl > $(LAYOUT_DIR)/1_floorplan.log 2>&1 || { tail -40 $(LAYOUT_DIR)/1_floorplan.log; exit 1; }
+
+$(LAYOUT_DIR)/scan.stamp: $(LAYOUT_DIR)/1_floorplan.odb FORCE
+	$(call layout_stamp,$(LAYOUT_DIR)/1_floorplan.odb flow/setup.tcl flow/scan_swap.tcl,)
+
+$(LAYOUT_DIR)/2_scan.odb: $(LAYOUT_DIR)/scan.stamp
+	$(PNR) flow/scan_swap.tcl > $(LAYOUT_DIR)/2_scan.log 2>&1 || { tail -40 $(LAYOUT_DIR)/2_scan.log; exit 1; }
+
+$(LAYOUT_DIR)/global_place.stamp: $(LAYOUT_DIR)/2_scan.odb FORCE
+	$(call layout_stamp,$(LAYOUT_DIR)/2_scan.odb flow/setup.tcl flow/global_place.tcl,$(PLACE_SETTINGS))
+
+$(LAYOUT_DIR)/3_global_place.odb: $(LAYOUT_DIR)/global_place.stamp
+	$(PNR) flow/global_place.tcl > $(LAYOUT_DIR)/3_global_place.log 2>&1 || { tail -40 $(LAYOUT_DIR)/3_global_place.log; exit 1; }
+
+$(LAYOUT_DIR)/stitch.stamp: $(LAYOUT_DIR)/3_global_place.odb FORCE
+	$(call layout_stamp,$(LAYOUT_DIR)/3_global_place.odb flow/setup.tcl flow/stitch.tcl flow/scan_chains.py \
+	  flow/lefdef.py,$(STITCH_SETTINGS))
+
+$(LAYOUT_DIR)/4_stitched.odb: $(LAYOUT_DIR)/stitch.stamp
+	$(PYTHON) flow/scan_chains.py --def $(LAYOUT_DIR)/3_global_place.def --lef $(SC_LEF) \
+	  --tcl $(LAYOUT_DIR)/stitch_chains.tcl --table $(LAYOUT_DIR)/chains.csv
+	$(PNR) flow/stitch.tcl > $(LAYOUT_DIR)/4_stitched.log 2>&1 || { tail -40 $(LAYOUT_DIR)/4_stitched.log; exit 1; }
+
+$(LAYOUT_DIR)/repair.stamp: $(LAYOUT_DIR)/4_stitched.odb FORCE
+	$(call layout_stamp,$(LAYOUT_DIR)/4_stitched.odb flow/setup.tcl flow/repair.tcl,$(REPAIR_SETTINGS))
+
+$(LAYOUT_DIR)/5_placed.odb: $(LAYOUT_DIR)/repair.stamp
+	$(PNR) flow/repair.tcl > $(LAYOUT_DIR)/5_placed.log 2>&1 || { tail -40 $(LAYOUT_DIR)/5_placed.log; exit 1; }
+
+$(PLACED_DEF) $(LAYOUT_NETLIST): $(LAYOUT_DIR)/5_placed.odb
+
+# cells under a pixel are not drawn, so the picture is made four times larger and shrunk
+$(LAYOUT_DIR)/frcc_placed.png: $(PLACED_DEF) flow/picture.tcl
+	PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=$(LAYOUT_DIR)/frcc_placed_large.png PICTURE_WIDTH=3200 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
+	$(IMAGE_CONVERT) $(LAYOUT_DIR)/frcc_placed_large.png -resize 800x $@
+
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+
+place: $(LAYOUT_DIR)/4_stitched.odb
+
+place-repair: $(LAYOUT_DIR)/5_placed.odb
+
+picture: $(LAYOUT_DIR)/frcc_placed.png
+
+check-floorplan: $(PLACED_DEF)
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/layout.mk \
+	  --chains $(LAYOUT_DIR)/chains.csv --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+.PHONY: floorplan place place-repair picture check-floorplan FORCE
+FORCE:
