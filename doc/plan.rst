@@ -739,3 +739,89 @@ Every flip-flop is replaced by a scan flip-flop after the floorplan and stitched
 after global placement into 8 chains of balanced length. Each chain is ordered by clock domain,
 with a lockup latch (sky130_fd_sc_hd__dlxtn) wherever it passes from one tree to another. No chain
 ends on the first stage of a synchronizer. ``scan_out`` is gated by ``scan_mode``.
+
+Floorplan
+---------
+
+The block follows the data flow in three tiers, with the long side east-west. The four message RAM
+banks are turned and stand across the north tier, where the AHB pins enter, so the handler and the
+host registers sit between them and below them. The south tier holds FIFO A and lookup 0 in the
+west half and lookup 1 and FIFO B in the east half, next to the codecs and the FlexRay pins of
+their channel. The pass-through crosses the middle band from the west edge to the east edge.
+
+.. list-table:: Macros (placed by ``flow/floorplan.py``, which finds them by master and instance)
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - reason
+   * - ``g_mram[0..1]``
+     - R90
+     - port 0 pins face the centre, where the handler sits
+   * - ``g_mram[2..3]``
+     - R270
+     - mirror of the west pair
+   * - ``g_channel[0].u_rxram``
+     - R0
+     - write port toward codec A, read port toward the handler
+   * - ``g_lookup[0]``
+     - R180
+     - write port toward the handler, read port toward the engine
+   * - ``g_lookup[1]``
+     - MX
+     - mirror of lookup 0
+   * - ``g_channel[1].u_rxram``
+     - MY
+     - mirror of FIFO A
+
+The core is sized from the synthesized cell area. At ``BUFFER_COUNT`` = 128 the netlist holds
+0.327 mm2 of cells. The scan flops add 0.050 mm2, and the clock trees, repair and hold buffers
+are allowed 25 %, which gives 0.487 mm2. The macros with their 10 um keep-outs take 2.089 mm2. At
+45 % utilization the cells need 1.083 mm2 of free rows, so the core is 2182.7 x 1455.2 um
+(3.176 mm2, 1.50:1) and the die 2202.9 x 1477.0 um. Channels between macros are at least 60 um.
+Every macro edge carries pins, so no macro sits flush with the core edge; each macro's top edge
+lies 0.8 um above a multiple of 6.9 um, which keeps the router's access to the SRAM pins clean.
+Of the height left over after the two tiers, 70 % goes to the band between them (160 um), where the
+handler, the status vectors and the pass-through lie, and the rest to the band along the south
+edge (101 um).
+
+The clock muxes are placed within 30 um of their clock pins: clk_sys and clk_ring at the north
+edge, clk_smp at the south edge. clk_scan is routed from its south pin to all three.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - north
+     - AHB, ``irq``, ring, ``clk_sys``, ``clk_ring``, ``rst_sys_n``, ``rst_ring_n``
+   * - west
+     - ``dma_in_*``
+   * - east
+     - ``dma_out_*``
+   * - south
+     - ``fr_a_*`` (west half), ``clk_smp``, ``rst_smp_n``, ``clk_scan``, ``scan_*``, ``fr_b_*``
+       (east half)
+
+The pass-through pins are on met3 at a 1.36 um pitch, and every bit leaves the east edge at the
+height at which it enters the west edge. ``flow/pins.py`` writes the order, which is published in
+the integration notes. The other pins are on met2 (north and south) or met3 (west and east).
+
+Power grid
+----------
+
+The grid has met1 rails on the standard-cell rows, met4 vertical straps and met5 horizontal straps.
+The unturned macros are joined by the met5 straps that cross their met4 supply rails. A turned bank
+has its met4 rails running east-west, parallel to the met5 straps, so each bank gets its own four
+met5 straps centred on its rails (ground outside, power inside, at both ends of the bank) and a
+macro grid of via arrays onto all four rails. The supply nets are ``VDD`` and ``VSS``; the SRAM
+supply pins are ``vccd1`` and ``vssd1``. The block is fed where the top's grid joins it, at both
+ends of every met5 strap.
+
+The IR-drop limit is 3 % per rail. Each macro is taken at 5 mW. The SRAM Liberty already charges
+each clock pin about 2 mW at 75 to 80 MHz (13.8 pJ per edge), so the sign-off configuration adds to
+each macro only what brings it to 5 mW, from the workload run's own figure for that macro. Because
+the macro power rests on the SRAMs' typical-only views, the drop figures are estimates.
