@@ -1,0 +1,38 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at ss_100C_1v60 in the func mode, with scan
+flops, clock gates, the derates and the uncertainty, unless the record says otherwise. Area is the
+standard-cell area (taps and buffers included). The record of each run gives its commit, its
+commands and what followed from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (mm2)
+   * - `r01 <r01-size.rst>`_
+     - 6605f27, 60312fd
+     - synthesis
+     - not timed
+     -
+     -
+     -
+     -
+     - 0.327
+   * - `r02 <r02-placement.rst>`_
+     - 123b324
+     - placement
+     - +2.39 (clk_smp)
+     - 0.00
+     - not repaired
+     - not routed
+     - not routed
+     - 0.447
