@@ -1,5 +1,6 @@
 include tools/tools.mk
 include flow/layout.mk
+include flow/checks.mk
 
 STAGE := python3 scripts/stage.py
 TOP := frcc
@@ -26,7 +27,7 @@ EQUIV_DIR := build/$(TOP)/equivalence
 EQUIV_NETLIST := $(or $(LAYOUT_NETLIST),$(NETLIST))
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-CI_PARTS := lock-design-bench place equivalence early check-floorplan
+CI_PARTS := lock-design-bench place equivalence early check-floorplan check-scan check-reset
 
 .PHONY: kit synth equivalence bench lock-design-bench early ci
 

@@ -1,0 +1,52 @@
+CHECKS_DIR := build/checks
+CHECKS_THREADS := 4
+OPENROAD ?= openroad
+
+# kit models and views
+CHECK_CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+CHECK_SRAM_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
+CHECK_CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+CHECK_SLOW_LIB := $(CHECK_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+# layouts under check: the placed design until the routed one takes over
+CHECK_NETLIST ?= $(LAYOUT_NETLIST)
+CHECK_CHAINS ?= $(LAYOUT_DIR)/chains.csv
+CHECK_DEF ?= $(PLACED_DEF)
+# parasitics of the routed layout, with {corner} for each corner's file; left empty, wires are estimated
+CHECK_SPEF ?=
+HOLD_PREFIX ?= $(or $(HOLD_BUFFER_PREFIX),hold)
+# no cell carries the prefix before hold repair; after it, none would mean a wrong prefix
+CHECK_AFTER_HOLD_REPAIR ?= $(if $(filter $(PLACED_DEF),$(CHECK_DEF)),no,yes)
+
+.PHONY: checks check-scan check-reset check-clocks check-hold-area check-utilization
+
+check-scan: $(CHECK_NETLIST)
+	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
+	  --cells $(CHECK_CELL_MODELS) --macros $(CHECK_SRAM_MODELS) --simulator "$(SIM_RUN)" --out $(CHECKS_DIR)/scan_shift
+
+check-reset:
+	python3 scripts/reset_x.py --design design.json --cells $(CHECK_CELL_MODELS) --macros $(CHECK_SRAM_MODELS) \
+	  --simulator "$(SIM_RUN)" --out $(CHECKS_DIR)/reset_x
+
+check-clocks: kit $(CHECK_DEF)
+	python3 scripts/clock_report.py --def $(CHECK_DEF) --spef "$(CHECK_SPEF)" --sdc constraints/frcc_func.sdc \
+	  --lef $(TECH_LEF) $(SC_LEF) $(KIT_LEFS) --cell-libs $(CHECK_CELL_LIBS) --macro-libs $(KIT_LIBS) \
+	  --rc $(PLATFORM_DIR)/setRC.tcl --sta "$(OPENROAD) -threads $(CHECKS_THREADS) -no_init -no_splash -exit" \
+	  --threads $(CHECKS_THREADS) --out $(CHECKS_DIR)/clock_report
+
+check-hold-area: $(CHECK_DEF)
+	python3 scripts/hold_area.py $(CHECK_DEF) --lib $(CHECK_SLOW_LIB) --lef $(SC_LEF) --prefix $(HOLD_PREFIX) \
+	  $(if $(filter yes,$(CHECK_AFTER_HOLD_REPAIR)),--repaired) --out $(CHECKS_DIR)/hold_area.csv
+
+check-utilization: kit $(CHECK_DEF)
+	python3 scripts/utilization.py --def $(CHECK_DEF) --settings flow/layout.mk \
+	  --lef $(TECH_LEF) $(SC_LEF) $(KIT_LEFS) --out $(CHECKS_DIR)/utilization.csv
+
+# every check runs, and the target fails if any of them failed
+checks:
+	@failed=""; \
+	for check in check-reset check-scan check-clocks check-hold-area check-utilization; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
+	echo "all checks pass"
