@@ -6,7 +6,7 @@ SYNTH_RUN := $(SYNTH) tools/synth.tcl $(THREADS)
 PNR := laypnr -threads $(THREADS) -no_init -no_splash -exit
 
 SIM := poppy
-SIM_RUN := $(SIM) sim --threads $(THREADS)
+SIM_RUN := $(SIM) sim --threads $(THREADS) --build-threads $(THREADS)
 
 EQUIV := eqcheck
 EQUIV_SCRIPT := tools/eqcheck
