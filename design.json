@@ -97,7 +97,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets",
+      "+test=receive",
+      "+test=transmit",
+      "+test=epoch",
+      "+test=clocksync +first=0 +last=3",
+      "+test=clocksync +first=4 +last=7",
+      "+test=startup"
     ]
   },
   "spec": "doc/plan.rst",
