@@ -79,7 +79,9 @@ A frame is sent as:
 4. frame end sequence (FES): one bit low, one bit high
 
 Dynamic frames are coded like static ones, without a dynamic trailing sequence. The channel is
-idle after eleven consecutive high bits.
+idle after eleven consecutive high bits of the voted signal, the high bit of the FES included. The
+transceiver echoes the node's own transmission on RxD, so the node decodes its own frames like
+any other.
 
 The receiver's time reference point (``rx_trp``) is asserted exactly 10 clk_smp cycles after the
 rising edge of the FSS reaches the RxD pin. The engine asserts ``tx_start`` four cycles after the
@@ -408,8 +410,9 @@ each of them at least one startup frame arrives within ``offset_correction_limit
 expected point, the node enters normal active. Otherwise it listens again.
 
 A coldstart node whose channels stay idle for the listen timeout starts a coldstart, while
-``coldstart_attempts`` remain. It sends a CAS on its enabled channels, starts cycle 0 at the end
-of the CAS plus eleven idle bits (88 microticks), and sends startup frames in its key slot in
+``coldstart_attempts`` remain. It sends a CAS on its enabled channels, starts cycle 0 eleven idle bits
+after the CAS (94 microticks after TxEN is released, with the encoder's and the engine's own
+delays), and sends startup frames in its key slot in
 every cycle from 0 on, so that other nodes can integrate. In cycles 4 to 7 it needs a startup
 frame from another node, in its slot and cycle and within the offset limit, in at least one
 cycle. It then enters

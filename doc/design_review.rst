@@ -1,0 +1,193 @@
+Design review
+=============
+
+The plan was reviewed from the requirements and the plan alone, by readers who had no part in
+it, in two rounds. Each row gives the failing case that the review showed, its severity, the fix
+that the specification took and the testbench check or run that covers it. Testbench checks are
+named as ``run/section``; the runs are those of the testbench's run list.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A frame cut by a coding error or a reset, with an untagged status word at its end, made the
+       handler read the next frame's words as payload, and the handler wrote payload before it
+       knew the frame was good.
+     - serious
+     - A descriptor heads each frame and is written at its end; the write pointer is published
+       only for complete frames; an errored frame keeps only its descriptor; an overflowing frame
+       is dropped whole and counted.
+     - ``receive/R1_receive_errors``, ``workload/R1_fifo_overflow``,
+       ``resets/R1_R2_sys_reset_mid_frame_read``, ``resets/R1_R4_smp_reset``
+   * - R2
+     - A write in the first cycle after an internally synchronized ``rst_sys_n`` rose got OKAY
+       while the slave was still in reset, and was lost.
+     - serious
+     - ``rst_sys_n`` and ``rst_ring_n`` are released synchronously outside the block and timed as
+       inputs of their clocks; only ``rst_smp_n`` has an internal synchronizer.
+     - ``resets/R1_R2_sys_reset_mid_frame_read``, ``resets/R2_R5_ring_reset``
+   * - R3
+     - A clk_sys reset in the middle of a transmitted frame left TxEN held or repeated a word under
+       a valid CRC, and slot requests went unanswered.
+     - serious
+     - A missing word ends the frame at once with TxEN released and a transmit error; an
+       unanswered static request sends a null frame, a dynamic one nothing.
+     - ``transmit/R3_sys_reset_during_send``
+   * - R4
+     - After a one-sided reset the status copy was stale, a lookup write hit a table in use, a
+       command accepted before a clk_smp reset got OKAY and was dropped, and READY during a ring
+       reset hung.
+     - serious
+     - Owners send their state again after a reset; the copy reads unknown until then; lookup
+       writes and commands get ERROR; a command completes only on its acknowledgement; a ring in
+       reset keeps the engine in config with ``config_error``.
+     - ``resets/R4_sys_reset_command_lookup``, ``resets/R1_R4_smp_reset``,
+       ``resets/R4_ring_reset_command_lookup``
+   * - R5
+     - A ring reset after byte 2 of a frame made the node take the next frame's bytes as its
+       command.
+     - serious
+     - Frames are fixed four-byte bursts followed by idle; other lengths are not executed; after
+       reset the node parses only from a burst that follows an idle cycle.
+     - ``resets/R2_R5_ring_reset``
+   * - R6
+     - Per-word arbitration let a host update interleave with a transmission, sending old and new
+       words under one CRC; the receive side had the same race on host reads.
+     - serious
+     - Ownership bits: host writes only while TXR is clear, else ERROR; a received frame goes
+       only into a buffer with ND clear, else it is dropped with ML set.
+     - ``transmit/R6_write_with_request_set``, ``receive/R6_message_lost``
+   * - R7
+     - The turned banks' met4 rails run parallel to the met5 straps, so a regular strap pitch
+       joined none of them.
+     - serious
+     - Each turned bank has its own four met5 straps on its rails and a macro grid of vias.
+     - floorplan stage's supply-pin check; sign-off ``macros`` and ``grid``
+   * - R8
+     - Clock muxes between the lookups sent clk_sys 1.2 mm south and back, 3 to 4 ns of insertion
+       against 3.5 ns.
+     - serious
+     - Each functional clock's mux is placed at its pin.
+     - floorplan check ``clock muxes``; own clock report at every corner
+   * - R9
+     - One lookup entry per frame ID: the redundant B copy of a dual-channel frame raised message
+       lost, and a dynamic ID used by different nodes on A and B could not be received.
+     - minor
+     - The first valid copy of a slot and cycle is kept and the second dropped without a flag; a
+       header link field names the buffer for the other channel.
+     - ``receive`` and ``workload`` runs: buffers 1, 3 and 4 receive on both channels, and frame
+       ID 9 (dynamic) is linked from buffer 9 on A to buffer 14 on B; every stored frame is read
+       back and compared
+   * - R10
+     - A port 0 write and a port 1 read of one word in one cycle gave undefined read data.
+     - minor
+     - Address compare, read delayed one cycle.
+     - ``receive/R10_same_word``
+   * - R11
+     - One compare per cycle over 15 sync nodes took about 223 microticks against 160 in a
+       two-macrotick NIT.
+     - minor
+     - Running lists of the three smallest and three largest values, updated as each sync slot
+       ends.
+     - ``clocksync/R11_round_2`` (15 nodes, two-macrotick NIT)
+   * - R12
+     - The SDC must set the 5 % derates and 10 % on the typical-only SRAMs itself.
+     - minor
+     - Stated as SDC content.
+     - sign-off ``sdc`` in both modes
+   * - R13
+     - Sign-off holds port registers nearer their domain's mean arrival than the skew target.
+     - minor
+     - Target added: port registers within 0.4 ns of the mean.
+     - sign-off ``clocks``; own clock report
+   * - R14
+     - Adding 5 mW per macro on top of the Liberty's clock-pin power counted about 9 mW.
+     - minor
+     - The configuration adds only what brings each macro to 5 mW.
+     - sign-off ``power`` and ``ir``
+   * - R15
+     - A few port 1 address bits sit on the macro's south edge, far from its port 1 clock pin.
+     - minor
+     - Their drivers stay on the port 1 clock's leaf and reach them through the channel.
+     - not yet covered: the routed layout's macro channels have not been read for it
+   * - R16
+     - A block tree shorter than the neighbours' passes here and costs setup or hold at the top.
+     - minor
+     - Insertion delay at each corner is published in the integration notes.
+     - integration notes
+   * - R17
+     - At ``BUFFER_COUNT`` below 128 the lookup accepted indexes past the last buffer.
+     - minor
+     - ERROR for an index at or above ``BUFFER_COUNT``.
+     - ``receive/R17_index_range``; at ``BUFFER_COUNT`` = 128 no 7-bit index reaches the bound,
+       so the check runs only when the ``ID`` register reports fewer buffers
+   * - R18
+     - Changing ``scan_mode`` with the resets released hands shifted data to live logic.
+     - minor
+     - ``scan_mode`` changes only while all resets are asserted; stated in the integration notes.
+     - own scan shift simulation, which changes ``scan_mode`` only with the resets asserted
+   * - R19
+     - A clock synchronization round with no value has no k.
+     - minor
+     - No correction is applied and ``sync_missing`` is set.
+     - ``clocksync/R19_round_4``
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - With clk_sys in reset the engine sent null frames in every static slot with a valid lookup
+       entry, including slots owned by other nodes that a receive buffer listens to.
+     - serious
+     - A transmit direction table (two bits per buffer index) is loaded by ``TXDIR`` in config;
+       the fallback null frame goes out only in slots whose bit is set.
+     - ``resets/case1_sys_reset_null_frames``, ``transmit/case1_sys_reset_null_frames``
+   * - C2
+     - A payload write could not be tied to its buffer, so a write to a buffer being sent passed and
+       tore the frame.
+     - serious
+     - Payload is written through a window by buffer number and offset, refused while TXR is set
+       and bounded by the buffer's length.
+     - ``transmit/case2_write_during_send``
+   * - C3
+     - The duplicate filter took a frame of the same slot and cycle 64 cycles later for the second
+       copy and dropped it without a flag.
+     - serious
+     - The stored copy matches only the other channel's copy stored less than two cycles before,
+       by an epoch counted on clk_sys.
+     - ``epoch/case3_epoch`` (64 cycles of 25 us)
+   * - C4
+     - One transmit request for both channels was cleared when A finished, while B still needed the
+       buffer in the dynamic segment.
+     - serious
+     - A pending bit per channel; TXR clears only when both selected channels have sent.
+     - ``transmit/case4_dual_channel_dynamic``
+   * - C5
+     - Taking the smaller channel deviation before the odd-minus-even difference gave a rate
+       correction of 20 when channel A failed between the cycles.
+     - serious
+     - The difference is taken on each channel first, then the smaller of the node's channel
+       differences.
+     - ``clocksync/case5_round_3``, reference model scenario 3
+
+The epoch counter is 11 bits wide, so a frame on the other channel exactly a multiple of 2048
+cycles after the stored copy, with the same slot and cycle, would still be taken for the second
+copy. This is not covered by a test.
