@@ -126,19 +126,22 @@ with no other traffic:
    * - register read, register write
      - 1 (writes take effect before the next transfer)
    * - ``TXR_SET``
-     - 2
+     - 5 (header word 0 is read from the message RAM)
    * - ``NEXT_ND``, ``NEXT_SC`` read
      - 1, up to 3 when the encoder's last result has just been cleared
    * - header word read, write
-     - 5, 2
+     - 5, 2 (2 for a read of the next header word after a read)
    * - payload window read, write
-     - 9, 6
+     - 9, 6 (2 for a read of the next window word after a read)
    * - slot lookup read, write
      - 4, 1
    * - ``POC_CMD`` write
      - until the engine has acted on the command
 
-Host and protocol traffic share the message RAM ports, so each of these can grow by the moves
+After a host read of a header or window word the handler reads the next word ahead, so a
+sequential read-back moves one word per busy cycle. The word read ahead is dropped by any host
+write and by any handler write to that word, so a read always returns the RAM's contents at the
+time of the read. Host and protocol traffic share the message RAM ports, so each of these can grow by the moves
 that the handler makes in between.
 
 While ``rst_sys_n`` is asserted, ``ahb_hreadyout`` is high and ``ahb_hresp`` is low. An address
@@ -272,10 +275,9 @@ Registers
 Unlisted addresses in the register range give ERROR. A read of a write-only register returns 0,
 and a write to a read-only register is ignored, both with OKAY. While the status is not known,
 ``POC_STATUS`` reads 0x0000000F and ``CORRECTION`` and ``DROPPED`` read 0. ``ND_CLEAR`` and
-``SC_CLEAR`` ignore an index at or above ``BUFFER_COUNT``. ``TXR_SET`` is refused for an index at
-or above ``BUFFER_COUNT``, for a receive buffer, and for a buffer with neither channel bit set,
-judged from a copy of header word 0 bits 11 to 13 that the handler keeps for every buffer (zero
-after reset, so ``TXR_SET`` before word 0 is written is refused). The payload window refuses
+``SC_CLEAR`` ignore an index at or above ``BUFFER_COUNT``. ``TXR_SET`` reads header word 0 of the buffer from the message RAM and is refused for an index
+at or above ``BUFFER_COUNT`` (without a RAM read), for a receive buffer, and for a buffer with
+neither channel bit set. The payload window refuses
 every access while ``BUFSEL`` is at or above ``BUFFER_COUNT``; a payload word past the 1536-word
 space is not written and reads as zero.
 
