@@ -333,9 +333,12 @@ Commands
      - config
      - bits 6:0 buffer index, bit 8 channel A, bit 9 channel B
 
-A command write ends with OKAY when the engine has taken the command and changed state, and with
+A command write ends with OKAY when the engine has taken the command and acted on it, and with
 ERROR when the command is refused, when the protocol status is not known, or when either clk_sys
-or clk_smp is reset while it waits.
+or clk_smp is reset while it waits. ``READY`` waits for the configuration handshake with the ring
+node. ``HALT`` is answered as soon as the engine takes it, and the halt follows at the next cycle
+start (at once while the time base is stopped), so the host reads the halt state in
+``POC_STATUS``. The other commands are answered within a few clk_sys cycles.
 
 Configuration ring
 ------------------
