@@ -27,9 +27,9 @@ EQUIV_DIR := build/$(TOP)/equivalence
 EQUIV_NETLIST := $(or $(LAYOUT_NETLIST),$(NETLIST))
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-CI_PARTS := lock-design-bench place equivalence early check-floorplan check-scan check-reset
+CI_PARTS := function place equivalence early check-floorplan check-scan check-reset
 
-.PHONY: kit synth equivalence bench lock-design-bench early ci
+.PHONY: kit synth equivalence bench function early ci
 
 kit:
 	$(STAGE) $(KIT)/views.sha256 \
@@ -60,8 +60,11 @@ ifdef LAYOUT_DIR
 $(LAYOUT_DIR)/floorplan.stamp: synth
 endif
 
-bench lock-design-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out build/signoff/bench
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff/function
 
 early: $(PLACED_DEF)
 	@test -n "$(PLACED_DEF)" || { echo "early: flow/layout.mk names no PLACED_DEF"; exit 1; }
