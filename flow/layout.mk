@@ -57,6 +57,46 @@ export SETUP_SLACK_MARGIN := 0.0
 export TNS_END_PERCENT := 100
 export DONT_USE_CELLS := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*
 
+# corners and modes, from the clock tree on
+export CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+export CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export MACRO_LIB_FILES = $(sort $(wildcard $(KIT_DIR)/sky130_sram_*.lib))
+export MODE_SDC_FILES := func constraints/frcc_func.sdc shift constraints/frcc_shift.sdc
+
+# ports
+export CLOCK_PORTS := clk_sys clk_smp clk_ring clk_scan
+export MODE_PORTS := scan_mode scan_en
+export PORT_BUFFER_CELL := sky130_fd_sc_hd__buf_4
+
+# clock tree and hold
+export CTS_MAX_SKEW := 0.3
+export CTS_BUFFERS := sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
+export HOLD_SLACK_MARGIN := 0.1
+export HOLD_BUFFER_PERCENT := 20
+export HOLD_BUFFER_PREFIX := hold
+
+# global route and antennas
+# the router's own estimate of what detailed routing can fill already allows for pin access, so no
+# capacity is held back on any layer
+export MIN_CLOCK_ROUTING_LAYER := met3
+export ROUTING_LAYER_ADJUSTMENTS := met1 0.0 met2 0.0 met3 0.0 met4 0.0
+export INCREMENTAL_ROUTE_ITERATIONS := 2
+# the sign-off extraction gives about a tenth more wire capacitance than the estimates of the routes,
+# so slew is repaired with more in hand than during placement
+export ROUTE_SLEW_MARGIN := 35
+export SLEW_REPAIR_ROUNDS := 3
+export DIODE_CELL := sky130_fd_sc_hd__diode_2
+export ANTENNA_RATIO_MARGIN := 30
+
+# detailed route, fill and the final views
+export DETAILED_ROUTE_ITERATIONS := 64
+export FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+export EXTRACTION_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+LAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+MACRO_GDS_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds
+MACRO_GDS = $(foreach lef,$(ADDITIONAL_LEFS),$(MACRO_GDS_DIR)/$(basename $(notdir $(lef))).gds)
+
 LAYOUT_KIT_SETTINGS := DESIGN_NAME LAYOUT_THREADS TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES SDC_FILE
 FLOORPLAN_SETTINGS := CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PLACE_GROWTH_PERCENT MACRO_PLACE_HALO \
   MACRO_PLACE_CHANNEL MACRO_TOP_GRID PLACE_SITE TAP_CELL_NAME ENDCAP_CELL_NAME TAP_DISTANCE IO_PLACER_H IO_PLACER_V
@@ -65,6 +105,16 @@ PLACE_SETTINGS := PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN MIN_ROU
 STITCH_SETTINGS := SCAN_CHAINS SCAN_LOCKUP_CELL SCAN_OUT_GATE_CELL SCAN_SYNC_FIRST_STAGE
 REPAIR_SETTINGS := MAX_FANOUT SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT MIN_ROUTING_LAYER \
   MAX_ROUTING_LAYER DONT_USE_CELLS TAP_CELL_NAME ENDCAP_CELL_NAME
+SCENE_SETTINGS := CORNERS CELL_LIB_DIR MACRO_LIB_FILES MODE_SDC_FILES
+CLOCK_TREE_SETTINGS := CLOCK_PORTS MODE_PORTS PORT_BUFFER_CELL CTS_MAX_SKEW CTS_BUFFERS HOLD_SLACK_MARGIN \
+  HOLD_BUFFER_PERCENT HOLD_BUFFER_PREFIX SETUP_SLACK_MARGIN TNS_END_PERCENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  DONT_USE_CELLS
+GLOBAL_ROUTE_SETTINGS := MODE_PORTS MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER \
+  ROUTING_LAYER_ADJUSTMENTS INCREMENTAL_ROUTE_ITERATIONS SLEW_REPAIR_ROUNDS ROUTE_SLEW_MARGIN CAP_MARGIN \
+  SETUP_SLACK_MARGIN TNS_END_PERCENT HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT HOLD_BUFFER_PREFIX DIODE_CELL \
+  ANTENNA_RATIO_MARGIN DONT_USE_CELLS
+DETAILED_ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAILED_ROUTE_ITERATIONS
+FINAL_SETTINGS := FILL_CELLS EXTRACTION_RULES TAP_CELL_NAME ENDCAP_CELL_NAME HOLD_BUFFER_PREFIX
 
 # a stage reruns when the content of its inputs or its settings change, not their dates; each stamp
 # is rewritten only when their hashes and values differ
@@ -110,12 +160,62 @@ $(LAYOUT_DIR)/4_stitched.odb: $(LAYOUT_DIR)/stitch.stamp
 	$(PNR) flow/stitch.tcl > $(LAYOUT_DIR)/4_stitched.log 2>&1 || { tail -40 $(LAYOUT_DIR)/4_stitched.log; exit 1; }
 
 $(LAYOUT_DIR)/repair.stamp: $(LAYOUT_DIR)/4_stitched.odb FORCE
-	$(call layout_stamp,$(LAYOUT_DIR)/4_stitched.odb flow/setup.tcl flow/repair.tcl,$(REPAIR_SETTINGS))
+	$(call layout_stamp,$(LAYOUT_DIR)/4_stitched.odb flow/setup.tcl flow/repair.tcl $(PLACEMENT_REPORTS),$(REPAIR_SETTINGS))
 
 $(LAYOUT_DIR)/5_placed.odb: $(LAYOUT_DIR)/repair.stamp
 	$(PNR) flow/repair.tcl > $(LAYOUT_DIR)/5_placed.log 2>&1 || { tail -40 $(LAYOUT_DIR)/5_placed.log; exit 1; }
 
 $(PLACED_DEF) $(LAYOUT_NETLIST): $(LAYOUT_DIR)/5_placed.odb
+
+SCENE_VIEWS = $(foreach corner,$(CORNERS),$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib) $(MACRO_LIB_FILES) \
+  $(filter %.sdc,$(MODE_SDC_FILES))
+
+$(LAYOUT_DIR)/clock_tree.stamp: $(LAYOUT_DIR)/5_placed.odb FORCE
+	$(call layout_stamp,$(LAYOUT_DIR)/5_placed.odb $(SCENE_VIEWS) flow/setup.tcl flow/scenes.tcl \
+	  flow/clock_tree.tcl,$(SCENE_SETTINGS) $(CLOCK_TREE_SETTINGS))
+
+$(LAYOUT_DIR)/6_clock_tree.odb: $(LAYOUT_DIR)/clock_tree.stamp
+	$(PNR) flow/clock_tree.tcl > $(LAYOUT_DIR)/6_clock_tree.log 2>&1 \
+	  || { tail -40 $(LAYOUT_DIR)/6_clock_tree.log; exit 1; }
+
+$(LAYOUT_DIR)/global_route.stamp: $(LAYOUT_DIR)/6_clock_tree.odb FORCE
+	$(call layout_stamp,$(LAYOUT_DIR)/6_clock_tree.odb $(SCENE_VIEWS) flow/setup.tcl flow/scenes.tcl \
+	  flow/global_route.tcl,$(SCENE_SETTINGS) $(GLOBAL_ROUTE_SETTINGS))
+
+$(LAYOUT_DIR)/7_global_route.odb: $(LAYOUT_DIR)/global_route.stamp
+	$(PNR) flow/global_route.tcl > $(LAYOUT_DIR)/7_global_route.log 2>&1 \
+	  || { tail -40 $(LAYOUT_DIR)/7_global_route.log; exit 1; }
+
+$(LAYOUT_DIR)/detailed_route.stamp: $(LAYOUT_DIR)/7_global_route.odb FORCE
+	$(call layout_stamp,$(LAYOUT_DIR)/7_global_route.odb $(SCENE_VIEWS) flow/setup.tcl flow/scenes.tcl \
+	  flow/detailed_route.tcl,$(SCENE_SETTINGS) $(DETAILED_ROUTE_SETTINGS))
+
+$(LAYOUT_DIR)/8_detailed_route.odb: $(LAYOUT_DIR)/detailed_route.stamp
+	$(PNR) flow/detailed_route.tcl > $(LAYOUT_DIR)/8_detailed_route.log 2>&1 \
+	  || { tail -40 $(LAYOUT_DIR)/8_detailed_route.log; exit 1; }
+
+$(LAYOUT_DIR)/final.stamp: $(LAYOUT_DIR)/8_detailed_route.odb FORCE
+	$(call layout_stamp,$(LAYOUT_DIR)/8_detailed_route.odb $(SCENE_VIEWS) $(EXTRACTION_RULES) flow/setup.tcl \
+	  flow/scenes.tcl flow/final.tcl,$(SCENE_SETTINGS) $(FINAL_SETTINGS))
+
+$(LAYOUT_DIR)/9_final.odb: $(LAYOUT_DIR)/final.stamp
+	$(PNR) flow/final.tcl > $(LAYOUT_DIR)/9_final.log 2>&1 || { tail -40 $(LAYOUT_DIR)/9_final.log; exit 1; }
+
+FINAL_DEF := $(LAYOUT_DIR)/9_final.def
+FINAL_NETLIST := $(LAYOUT_DIR)/9_final.v
+FINAL_GDS := $(LAYOUT_DIR)/frcc.gds
+$(FINAL_DEF) $(FINAL_NETLIST): $(LAYOUT_DIR)/9_final.odb
+
+# the kit's cell and macro layouts take the place of their abstracts
+$(FINAL_GDS): $(LAYOUT_DIR)/9_final.odb flow/gds.py $(LAYOUT_TECH) $(CELL_GDS) $(MACRO_GDS)
+	$(PYTHON) flow/gds.py --def $(FINAL_DEF) --tech $(LAYOUT_TECH) --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --cells $(CELL_GDS) $(MACRO_GDS) --out $@
+
+$(LAYOUT_DIR)/frcc_routed.png: $(LAYOUT_DIR)/9_final.odb flow/picture.tcl
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$(LAYOUT_DIR)/frcc_routed_large.png PICTURE_WIDTH=3200 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture_routed.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/picture_routed.log; exit 1; }
+	$(IMAGE_CONVERT) $(LAYOUT_DIR)/frcc_routed_large.png -resize 800x $@
 
 # cells under a pixel are not drawn, so the picture is made four times larger and shrunk
 $(LAYOUT_DIR)/frcc_placed.png: $(PLACED_DEF) flow/picture.tcl
@@ -130,11 +230,24 @@ place: $(LAYOUT_DIR)/4_stitched.odb
 
 place-repair: $(LAYOUT_DIR)/5_placed.odb
 
+clock-tree: $(LAYOUT_DIR)/6_clock_tree.odb
+
+global-route: $(LAYOUT_DIR)/7_global_route.odb
+
+detailed-route: $(LAYOUT_DIR)/8_detailed_route.odb
+
+final: $(LAYOUT_DIR)/9_final.odb
+
+gds: $(FINAL_GDS)
+
+picture-routed: $(LAYOUT_DIR)/frcc_routed.png
+
 picture: $(LAYOUT_DIR)/frcc_placed.png
 
 check-floorplan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/layout.mk \
 	  --chains $(LAYOUT_DIR)/chains.csv --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
-.PHONY: floorplan place place-repair picture check-floorplan FORCE
+.PHONY: floorplan place place-repair clock-tree global-route detailed-route final gds picture picture-routed \
+  check-floorplan FORCE
 FORCE:

@@ -46,7 +46,6 @@ foreach clock {clk_sys clk_smp clk_ring} {
 puts $summary "tns [format %.3f [total_negative_slack -max]] ns"
 close $summary
 report_checks -path_delay max -group_path_count 50 -slack_max 0 -format end > $reports/failing_endpoints.rpt
-report_failing_paths -format tsv -file $reports/failing_registers.tsv
 report_design_area > $reports/area.rpt
 report_cell_usage > $reports/cells.rpt
 foreach check {max_slew max_capacitance max_fanout} {
@@ -59,10 +58,8 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
-# routability, by a global route of a copy
-with_output_to_variable routability {
-  check_routability -report_file $reports/congestion.rpt
-}
+# failing registers and routability, by the router's own reports
+source $::env(PLACEMENT_REPORTS)
 set verdict [open $reports/routability.txt w]
 puts $verdict [string trim $routability]
 close $verdict

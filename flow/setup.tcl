@@ -1,12 +1,22 @@
 set_thread_count $::env(LAYOUT_THREADS)
 
-foreach liberty $::env(LIB_FILES) {
-  read_liberty $liberty
+# libraries: the slow corner up to placement, every corner from the clock tree on
+if {[info exists ::all_corners] && $::all_corners} {
+  foreach corner $::env(CORNERS) {
+    read_liberty $::env(CELL_LIB_DIR)/sky130_fd_sc_hd__$corner.lib
+  }
+  foreach liberty $::env(MACRO_LIB_FILES) {
+    read_liberty $liberty
+  }
+} else {
+  foreach liberty $::env(LIB_FILES) {
+    read_liberty $liberty
+  }
 }
 
 # a constraint that names nothing stops the stage, as does any other warning of the reader
-proc read_constraints {sdc} {
-  set ::clock_tree_built 0
+proc read_constraints {sdc {tree_built 0}} {
+  set ::clock_tree_built $tree_built
   with_output_to_variable messages {
     read_sdc $sdc
   }

@@ -3,6 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/frcc/synth/frcc.v"
+def = "build/frcc/layout/9_final.def"
+gds = "build/frcc/layout/frcc.gds"
 
 [[mode]]
 name = "func"

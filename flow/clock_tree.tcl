@@ -1,0 +1,65 @@
+set ::all_corners 1
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/scenes.tcl
+read_db $::env(LAYOUT_DIR)/5_placed.odb
+read_modes func 0
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set reports $::env(LAYOUT_DIR)/reports
+file mkdir $reports
+estimate_wires
+
+# a buffer at every port that switches; clock inputs and the mode inputs are left out
+buffer_ports -inputs -outputs
+
+# buffer_ports also leaves out the scan ports, which the functional mode holds constant, but they
+# switch in shift
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] ne "SIGNAL" || [$bterm getName] in [concat $::env(CLOCK_PORTS) $::env(MODE_PORTS)]} {
+    continue
+  }
+  set buffered 1
+  foreach iterm [$net getITerms] {
+    if {![regexp {__(buf|clkbuf)_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 0
+    }
+  }
+  if {!$buffered} {
+    insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net [$net getName] -buffer_name port_buffer -net_name port_net
+  }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+estimate_wires
+
+# one tree per domain from its clock mux, the macro clock pins among the register sinks
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -buf_list $::env(CTS_BUFFERS)
+
+# port budgets count from the built trees, so both modes are read with the tree in place
+read_modes shift 1
+set_dont_use $::env(DONT_USE_CELLS)
+detailed_placement
+estimate_wires
+refresh_port_budgets
+
+# setup at the slow corner, then hold in every scene
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+detailed_placement
+check_placement -verbose
+estimate_wires
+refresh_port_budgets
+
+# reports
+report_clock_arrivals $reports/clock_tree_arrivals.txt
+report_hold_buffers $reports/clock_tree_hold_buffers.txt
+set summary [open $reports/clock_tree_slack.txt w]
+write_slack $summary
+close $summary
+report_checks -path_delay min -group_path_count 20 -format end -digits 3 > $reports/clock_tree_hold.rpt
+report_checks -path_delay max -group_path_count 20 -format end -digits 3 > $reports/clock_tree_setup.rpt
+report_cell_usage > $reports/clock_tree_cells.rpt
+
+global_connect
+write_stage 6_clock_tree

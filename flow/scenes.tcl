@@ -1,0 +1,120 @@
+# one scene for each mode and corner, named MODE_CORNER; the macros have a typical view only
+proc read_modes {modes tree_built} {
+  foreach mode $modes {
+    set_mode $mode
+    foreach corner $::env(CORNERS) {
+      define_scene ${mode}_$corner -mode $mode \
+        -liberty [concat $::env(CELL_LIB_DIR)/sky130_fd_sc_hd__$corner.lib $::env(MACRO_LIB_FILES)]
+    }
+    read_constraints [dict get $::env(MODE_SDC_FILES) $mode] $tree_built
+  }
+}
+
+# port budgets count from the registers' mean clock arrival, which the constraints take from the
+# parasitics in place when they are read, so both modes are read again after each estimate
+proc refresh_port_budgets {} {
+  foreach mode {func shift} {
+    set_mode $mode
+    read_constraints [dict get $::env(MODE_SDC_FILES) $mode] 1
+  }
+}
+
+# the mode inputs are constant in every mode, and a repair would leave the nets behind them alone;
+# sign-off still counts their slew, so their case analysis is lifted for this repair
+proc repair_slew_and_load {slew_margin cap_margin} {
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports $::env(MODE_PORTS)]
+  }
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  refresh_port_budgets
+}
+
+proc scene_names {} {
+  set names {}
+  foreach mode {func shift} {
+    foreach corner $::env(CORNERS) {
+      lappend names ${mode}_$corner
+    }
+  }
+  return $names
+}
+
+# worst setup and hold slack of every scene, one line each
+proc write_slack {channel {note ""}} {
+  foreach scene [scene_names] {
+    set line [format "%-20s setup %8.3f  hold %8.3f  %s" $scene [worst_slack -max -scene $scene] \
+      [worst_slack -min -scene $scene] $note]
+    puts $channel [string trimright $line]
+  }
+}
+
+# insertion delay and skew of each functional clock at every corner, register and macro clock
+# pins apart, each pin at the middle of its early and late arrival as sign-off takes it
+proc report_clock_arrivals {file} {
+  set_mode func
+  set out [open $file w]
+  puts $out [format "%-9s %-13s %6s %7s %7s %7s %7s %7s %7s %7s" clock corner pins first mean last skew \
+    macro_first macro_last skew_all]
+  foreach clock {clk_sys clk_smp clk_ring} {
+    set pins [all_registers -clock $clock -edge_triggered -clock_pins]
+    foreach corner $::env(CORNERS) {
+      set registers {}
+      set macros {}
+      foreach pin $pins {
+        with_output_to_variable text {
+          report_arrival -scene func_$corner -digits 4 $pin
+        }
+        set found [regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]
+        set time [expr {$found ? ($early + $late) / 2 : {}}]
+
+        # a macro lists the clock pins of both its ports, and only one of them has this clock
+        if {[[[[ord::get_db_block] findInst [get_full_name [$pin instance]]] getMaster] isBlock]} {
+          if {$found} {
+            lappend macros $time
+          }
+        } elseif {$found} {
+          lappend registers $time
+        } else {
+          error "no arrival of $clock at [get_full_name $pin]"
+        }
+      }
+      set registers [lsort -real $registers]
+      set all [lsort -real [concat $registers $macros]]
+      set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+      set macro_range [format "%7s %7s" - -]
+      if {[llength $macros]} {
+        set macro_range [format "%7.3f %7.3f" [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros]]
+      }
+      puts $out [format "%-9s %-13s %6d %7.3f %7.3f %7.3f %7.3f %s %7.3f" $clock $corner [llength $all] \
+        [lindex $registers 0] $mean [lindex $registers end] [expr {[lindex $registers end] - [lindex $registers 0]}] \
+        $macro_range [expr {[lindex $all end] - [lindex $all 0]}]]
+    }
+  }
+  close $out
+}
+
+# hold buffers against the standard-cell area (taps in, fill and decap out)
+proc report_hold_buffers {file} {
+  set cells 0.0
+  set hold 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {__(fill|decap)} [$master getName]]} {
+      continue
+    }
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set cells [expr {$cells + $area}]
+    if {[string match $::env(HOLD_BUFFER_PREFIX)* [$inst getName]]} {
+      set hold [expr {$hold + $area}]
+      incr count
+    }
+  }
+  set out [open $file w]
+  puts $out [format "hold buffers (%s*)  %d" $::env(HOLD_BUFFER_PREFIX) $count]
+  puts $out [format "hold buffer area     %.1f um2" $hold]
+  puts $out [format "standard-cell area   %.1f um2" $cells]
+  puts $out [format "share                %.2f %%" [expr {100.0 * $hold / $cells}]]
+  close $out
+}
