@@ -1,6 +1,7 @@
 include tools/tools.mk
 include flow/layout.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 STAGE := python3 scripts/stage.py
 TOP := frcc
