@@ -67,7 +67,7 @@
   "reset": {
     "port": "rst_sys_n",
     "active": "low",
-    "sync": true
+    "sync": false
   },
   "more_resets": [
     {
@@ -78,7 +78,7 @@
     {
       "port": "rst_ring_n",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {
@@ -118,8 +118,7 @@
   "flow": {
     "config": "flow/layout.mk",
     "sdc": [
-      "constraints/frcc_func.sdc",
-      "constraints/frcc_shift.sdc"
+      "constraints/frcc_func.sdc"
     ]
   },
   "goal": {
