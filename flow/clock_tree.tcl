@@ -2,6 +2,9 @@ set ::all_corners 1
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/scenes.tcl
 read_db $::env(LAYOUT_DIR)/5_placed.odb
+
+# a tie cell abutting some cells breaks the n-implant spacing rule (npc.2)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 read_modes func 0
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

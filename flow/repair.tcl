@@ -1,5 +1,8 @@
 source $::env(FLOW_DIR)/setup.tcl
 read_db $::env(LAYOUT_DIR)/4_stitched.odb
+
+# a tie cell abutting some cells breaks the n-implant spacing rule (npc.2)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 read_constraints $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -87,3 +87,8 @@ reason = "each domain's reset state reaches the other domains through reset sync
 # Liberty at 75 and 80 MHz, to be replaced by 5 mW less each macro's figure from the workload run.
 [power]
 macro_mw = { sky130_sram_2kbyte_1rw1r_32x512_8 = 0.86, sky130_sram_1kbyte_1rw1r_8x1024_8 = 2.09, sky130_sram_1kbyte_1rw1r_32x256_8 = 2.03 }
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans"]
+reason = "the slave serves every transfer as a single one and ignores burst type, protection, lock and the sequential bit of htrans, as the interface states"
