@@ -36,3 +36,12 @@ commands and what followed from it.
      - not routed
      - not routed
      - 0.447
+   * - `r03 <r03-first-signoff.rst>`_
+     - c2af626, utilization 40 %
+     - GDS, whole sign-off
+     - +0.622
+     - 0.00
+     - +0.097 (ff)
+     - 0
+     - 4 (npc.2)
+     - 0.438
