@@ -25,14 +25,14 @@ the utilization is 38.8 %.
      -
    * - structure
      - fail
-     - 9 unread AHB inputs not listed; listed with the interface's reason in commit 4c1bcf1 (a
+     - 9 unread AHB inputs not listed; listed with the interface's reason in commit 97d48a3 (a
        later ``--only structure`` run passes)
    * - rtl
      - fail
-     - design.json called ``rst_sys_n`` and ``rst_ring_n`` synchronous resets; corrected
+     - design.json called ``rst_sys_n`` and ``rst_ring_n`` synchronous resets; corrected in commit fcf24cf
    * - drc
      - fail
-     - 4 npc.2 markers where a conb_1 abuts another cell; every legalizing stage now pads conb_1
+     - 4 npc.2 markers where a conb_1 abuts another cell; every legalizing stage pads conb_1 from commit 97d48a3
    * - gatesim, power, ir, mutants
      - error
      - the bench did not build: the run copied a testbench file that was being edited
