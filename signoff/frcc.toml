@@ -82,11 +82,11 @@ modes = ["func"]
 reason = "each domain's reset state reaches the other domains through reset synchronizers of their own"
 
 # macro power for the drop
-# each macro counts 5 mW, and its Liberty already charges every clock edge at both ports (13.8 pJ on the
-# message RAM, 9.4 and 9.6 pJ on the others), so only the rest is added. These are first values from the
-# Liberty at 75 and 80 MHz, to be replaced by 5 mW less each macro's figure from the workload run.
+# each macro counts 5 mW; the workload run of r03 already charges each one through its Liberty
+# (2.461 mW on a message RAM bank, 2.342 on a lookup, 2.392 on a FIFO), so only the rest is added.
+# Both figures rest on the typical-only SRAM views and are estimates.
 [power]
-macro_mw = { sky130_sram_2kbyte_1rw1r_32x512_8 = 0.86, sky130_sram_1kbyte_1rw1r_8x1024_8 = 2.09, sky130_sram_1kbyte_1rw1r_32x256_8 = 2.03 }
+macro_mw = { sky130_sram_2kbyte_1rw1r_32x512_8 = 2.539, sky130_sram_1kbyte_1rw1r_8x1024_8 = 2.658, sky130_sram_1kbyte_1rw1r_32x256_8 = 2.608 }
 
 [[allow]]
 what = "unread_input"
