@@ -18,7 +18,7 @@ ROW_HEIGHT = 2.72
 GRID = 0.005
 
 UNTURNED = ("R0", "MX", "MY", "R180")
-TURNED = ("R90", "R270")
+TURNED = ("R90", "R270", "MXR90", "MYR90")
 
 PORT0 = re.compile(r"^(clk0|csb0|web0|wmask0|addr0|din0|dout0)")
 PORT1 = re.compile(r"^(clk1|csb1|addr1|dout1)")
@@ -146,7 +146,7 @@ def main():
     # four site steps of rounding are lost when the columns are put on the site grid
     width = max(north_least, south_least, math.sqrt(core_area / aspect)) + 4 * SITE_WIDTH
     width = snap(width, SITE_WIDTH, "up")
-    least_height = 3 * channel + bank.width + lookup.height
+    least_height = 2 * channel + halo + bank.width + lookup.height
     height = max(least_height, core_area / width)
 
     # most of the extra height goes to the band between the tiers, where the ports of the banks and
@@ -154,7 +154,6 @@ def main():
     # south tier, the corners of the banks were over their routing capacity
     extra = height - least_height
     middle_band = channel + 0.7 * extra
-    north_channel = channel
 
     die_width = snap(width + 2 * margin, SITE_WIDTH, "up")
     core_x0 = snap(margin, SITE_WIDTH, "up")
@@ -167,8 +166,11 @@ def main():
     def top_on_grid(top, mode):
         return round(snap(top - top_offset, top_pitch, mode) + top_offset, 4)
 
-    # north tier: banks turned, with their top edges on the routing grid below the north channel
-    bank_top = top_on_grid(core_y1 - north_channel, "down")
+    # north tier: banks turned, inside their keep-outs at the core edge and with their top edges on
+    # the routing grid; rows above the banks only drew the handler away from the banks' ports and
+    # crowded the corners of the centre column, and the few pins on the north edges of the banks
+    # are reached through the keep-out and the die margin
+    bank_top = top_on_grid(core_y1 - halo, "up")
     bank_y = round(bank_top - bank.width, 4)
     middle_top = bank_y
 
@@ -192,6 +194,8 @@ def main():
     codec = {0: (south_x[0] + fifo.width / 2, core_y0 + south_band / 2),
              1: (south_x[3] + fifo.width / 2, core_y0 + south_band / 2)}
 
+    # R270 is no mirror image of R90 and would put the east banks' port 0 address and clock pins on
+    # their north edges, so the mirrored turns are offered too
     placements = []
     for index in range(4):
         def origin(orient, index=index):
@@ -227,6 +231,7 @@ def main():
         "middle_band": [round(south_band_top + lookup.height, 3), round(middle_top, 3)],
         "north_centre": [north_x[1] + bank_width, north_x[2]],
         "south_centre": [south_x[1] + lookup.width, south_x[2]],
+        "west_lookup_centre": south_x[1] + lookup.width / 2,
         "codec": {str(k): list(v) for k, v in codec.items()},
     }
     with open(args.geometry, "w") as out:

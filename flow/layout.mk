@@ -69,8 +69,12 @@ export MODE_PORTS := scan_mode scan_en
 export PORT_BUFFER_CELL := sky130_fd_sc_hd__buf_4
 
 # clock tree and hold
-export CTS_MAX_SKEW := 0.3
-export CTS_BUFFERS := sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
+# the routes add about 0.3 ns to the skew that the tree is built with, against the 0.6 ns limit
+export CTS_MAX_SKEW := 0.2
+# an inverter is one stage where a buffer is two, so the inverters shorten every level of the trees;
+# with buffers alone clk_smp arrived about 0.6 ns later at the slow corner
+export CTS_BUFFERS := sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16 \
+  sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
 export HOLD_SLACK_MARGIN := 0.1
 export HOLD_BUFFER_PERCENT := 20
 export HOLD_BUFFER_PREFIX := hold

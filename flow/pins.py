@@ -80,11 +80,14 @@ def main():
     fr_a = bits(ports, r"fr_a_\w+")
     fr_b = bits(ports, r"fr_b_\w+")
     test = (bits(ports, r"scan_in\[\d+\]", descending=False) + bits(ports, r"scan_en") + bits(ports, r"scan_mode")
-            + bits(ports, r"clk_scan") + bits(ports, r"clk_smp") + bits(ports, r"rst_smp_n")
+            + bits(ports, r"clk_scan") + bits(ports, r"rst_smp_n")
             + bits(ports, r"scan_out\[\d+\]", descending=False))
     x1, x2 = geometry["south_centre"]
     south_pitch = pitch_for(len(test) + 6, max(x2 - x1, 200.0), vertical, 6)
     south_x = spread(test, (x1 + x2) / 2, south_pitch, vertical)
+    # the sample clock enters under the west lookup, which is about as near its farthest registers as
+    # the edge allows; the clock-sync tables, a third of them, lie at the west end of the middle band
+    south_x.update(spread(bits(ports, r"clk_smp"), geometry["west_lookup_centre"], south_pitch, vertical))
     south_x.update(spread(fr_a, geometry["codec"]["0"][0], south_pitch, vertical))
     south_x.update(spread(fr_b, geometry["codec"]["1"][0], south_pitch, vertical))
 
