@@ -762,8 +762,9 @@ their channel. The pass-through crosses the middle band from the west edge to th
      - R90
      - port 0 pins face the centre, where the handler sits
    * - ``g_mram[2..3]``
-     - R270
-     - mirror of the west pair
+     - MXR90
+     - mirror of the west pair; R270 would put their port 0 address and clock pins on the north
+       edge
    * - ``g_channel[0].u_rxram``
      - R0
      - write port toward codec A, read port toward the handler
@@ -778,18 +779,22 @@ their channel. The pass-through crosses the middle band from the west edge to th
      - mirror of FIFO A
 
 The core is sized from the synthesized cell area. At ``BUFFER_COUNT`` = 128 the netlist holds
-0.327 mm2 of cells. The scan flops add 0.050 mm2, and the clock trees, repair and hold buffers
-are allowed 25 %, which gives 0.487 mm2. The macros with their 10 um keep-outs take 2.089 mm2. At
-45 % utilization the cells need 1.083 mm2 of free rows, so the core is 2182.7 x 1455.2 um
-(3.176 mm2, 1.50:1) and the die 2202.9 x 1477.0 um. Channels between macros are at least 60 um.
-Every macro edge carries pins, so no macro sits flush with the core edge; each macro's top edge
-lies 0.8 um above a multiple of 6.9 um, which keeps the router's access to the SRAM pins clean.
-Of the height left over after the two tiers, 70 % goes to the band between them (160 um), where the
-handler, the status vectors and the pass-through lie, and the rest to the band along the south
-edge (101 um).
+0.314 mm2 of cells. The scan flops add 0.048 mm2, and the clock trees, repair and hold buffers
+are allowed 25 %, which gives 0.468 mm2. The macros with their 10 um keep-outs take 2.089 mm2. At
+45 % utilization the cells need 1.041 mm2 of free rows, so the core is 2172.1 x 1441.6 um
+(3.131 mm2, 1.51:1) and the die 2192.4 x 1463.4 um. Channels between macros are at least 60 um.
+The message RAM banks sit against the north core edge, inside their keep-outs, so no rows lie
+above them; cells placed in such a strip had to reach the middle band past the corners of the
+centre column, which overflowed the global route at 45 %. The few north-edge pins of the banks
+are reached through the keep-out. Each macro's top edge lies 0.8 um above a multiple of 6.9 um,
+which keeps the router's access to the SRAM pins clean. Of the height left over after the two
+tiers, most goes to the band between them (187 um), where the handler, the status vectors and the
+pass-through lie, and the rest to the band along the south edge (116 um).
 
 The clock muxes are placed within 30 um of their clock pins: clk_sys and clk_ring at the north
-edge, clk_smp at the south edge. clk_scan is routed from its south pin to all three.
+edge, clk_smp at the south edge under lookup 0, near the centre of its sinks. clk_scan is routed
+from its south pin to all three. The trees are built from buffers and clock inverters with a
+skew bound of 0.2 ns, because the routes add about 0.3 ns of skew against the 0.6 ns limit.
 
 Pins
 ~~~~
