@@ -96,6 +96,14 @@ export ANTENNA_RATIO_MARGIN := 30
 export DETAILED_ROUTE_ITERATIONS := 64
 export FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 export EXTRACTION_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# ECO
+export ECO_EXTRACTION_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export ECO_SLEW_MARGIN := 10
+# the constraints' design-wide limit, in ns
+export MAX_TRANSITION := 0.75
+export ECO_SLEW_PINS := flow/eco_slew_pins.txt
+export ECO_BUFFER_CELL := sky130_fd_sc_hd__buf_4
 LAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
 CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 MACRO_GDS_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds
@@ -198,8 +206,23 @@ $(LAYOUT_DIR)/8_detailed_route.odb: $(LAYOUT_DIR)/detailed_route.stamp
 	$(PNR) flow/detailed_route.tcl > $(LAYOUT_DIR)/8_detailed_route.log 2>&1 \
 	  || { tail -40 $(LAYOUT_DIR)/8_detailed_route.log; exit 1; }
 
-$(LAYOUT_DIR)/final.stamp: $(LAYOUT_DIR)/8_detailed_route.odb FORCE
-	$(call layout_stamp,$(LAYOUT_DIR)/8_detailed_route.odb $(SCENE_VIEWS) $(EXTRACTION_RULES) flow/setup.tcl \
+# ECO on the routed database: the open checker reads the routed DEF, and a diode goes in beside each
+# pin that it finds over its antenna ratio, since the router's own check passed a met4 side-area
+# violation at an SRAM pin; then slew and load are repaired on the extracted wires
+$(LAYOUT_DIR)/antenna_pins.txt: $(LAYOUT_DIR)/8_detailed_route.odb flow/antenna_check.tcl
+	ANTENNA_DEF=$(LAYOUT_DIR)/8_detailed_route.def $(OPENROAD) -no_init -exit flow/antenna_check.tcl \
+	  > $(LAYOUT_DIR)/antenna_check.log 2>&1 || { tail -20 $(LAYOUT_DIR)/antenna_check.log; exit 1; }
+
+$(LAYOUT_DIR)/eco.stamp: $(LAYOUT_DIR)/antenna_pins.txt FORCE
+	$(call layout_stamp,$(LAYOUT_DIR)/8_detailed_route.odb $(LAYOUT_DIR)/antenna_pins.txt $(SCENE_VIEWS) \
+	  $(ECO_EXTRACTION_RULES) $(ECO_SLEW_PINS) flow/setup.tcl flow/scenes.tcl flow/eco.tcl,$(SCENE_SETTINGS) \
+	  $(DETAILED_ROUTE_SETTINGS) DIODE_CELL ECO_EXTRACTION_RULES ECO_SLEW_MARGIN MAX_TRANSITION ECO_BUFFER_CELL CAP_MARGIN)
+
+$(LAYOUT_DIR)/8_eco.odb: $(LAYOUT_DIR)/eco.stamp
+	$(PNR) flow/eco.tcl > $(LAYOUT_DIR)/8_eco.log 2>&1 || { tail -40 $(LAYOUT_DIR)/8_eco.log; exit 1; }
+
+$(LAYOUT_DIR)/final.stamp: $(LAYOUT_DIR)/8_eco.odb FORCE
+	$(call layout_stamp,$(LAYOUT_DIR)/8_eco.odb $(SCENE_VIEWS) $(EXTRACTION_RULES) flow/setup.tcl \
 	  flow/scenes.tcl flow/final.tcl,$(SCENE_SETTINGS) $(FINAL_SETTINGS))
 
 $(LAYOUT_DIR)/9_final.odb: $(LAYOUT_DIR)/final.stamp
