@@ -3,8 +3,9 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/scenes.tcl
 read_db $::env(LAYOUT_DIR)/8_detailed_route.odb
 
-# a tie cell abutting some cells breaks the n-implant spacing rule (npc.2)
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# a tie cell or an and2_0 abutting some cells breaks the nitride poly cut spacing rule (npc.2); the
+# and2_0 is padded here alone, so that only its few neighbours move and the trees stay as built
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 read_modes {func shift} 1
 set reports $::env(LAYOUT_DIR)/reports
 set block [ord::get_db_block]
