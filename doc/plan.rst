@@ -470,7 +470,9 @@ correction of zero and sets ``sync_missing``; after an odd cycle an empty rate l
 ``sync_missing`` and leaves the rate correction unchanged. Both corrections and the flags are
 reported in the protocol status; the flags describe the last computation.
 
-The configuration must keep ``rate_correction_limit`` below ``macro_per_cycle``,
+The configuration must leave a NIT of at least one macrotick (``nit_start`` below
+``macro_per_cycle``), because the offset correction ends on a NIT macrotick, and must keep
+``rate_correction_limit`` below ``macro_per_cycle``,
 ``micro_per_macro`` at 8 or more, and the offset limit within what the NIT can absorb: a
 macrotick is shortened by at most ``(micro_per_macro - 2) / 2`` microticks.
 
