@@ -45,3 +45,12 @@ commands and what followed from it.
      - 0
      - 4 (npc.2)
      - 0.438
+   * - `r04 <r04-layout-at-45.rst>`_
+     - 95a6f98
+     - GDS, whole sign-off
+     - +0.501
+     - 0.00
+     - +0.089 (ff)
+     - 0
+     - 4 (npc.2, ct.1_b)
+     - 0.438
