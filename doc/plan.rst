@@ -835,3 +835,17 @@ The IR-drop limit is 3 % per rail. Each macro is taken at 5 mW. The SRAM Liberty
 each clock pin about 2 mW at 75 to 80 MHz (13.8 pJ per edge), so the sign-off configuration adds to
 each macro only what brings it to 5 mW, from the workload run's own figure for that macro. Because
 the macro power rests on the SRAMs' typical-only views, the drop figures are estimates.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a3be142. A later change of the RTL needs a reason from a report, a
+review or a failing test, and is recorded with it in the run records.
+
+The standard-cell area measured on the routed database of run r05, taps and all buffers included,
+is 0.4544 mm2. At 45 % utilization the cells need 1.0098 mm2 of free core; with the macros and
+their keep-outs (2.0885 mm2) the core is 3.098 mm2, which at 3:2 is 2155.8 x 1437.2 um, and with
+the core margins the die is about 2176.0 x 1459.0 um (3.175 mm2). The layout of run r05 was sized
+before this measurement, from the synthesized area and a 25 % allowance for the trees, repair and
+hold buffers, so its core (2172.1 x 1441.6 um, 3.131 mm2) is 1.1 % larger and its measured
+utilization is 43.5 %.
