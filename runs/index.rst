@@ -54,3 +54,12 @@ commands and what followed from it.
      - 0
      - 4 (npc.2, ct.1_b)
      - 0.438
+   * - `r05 <r05-eco-signoff.rst>`_
+     - a7e2fb4
+     - GDS, ECO, whole sign-off
+     - +0.503
+     - 0.00
+     - +0.088 (ff)
+     - 0
+     - 2 (ct.1_b)
+     - 0.438
