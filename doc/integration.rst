@@ -32,11 +32,11 @@ Clocks
 ------
 
 The functional clocks enter at their pins (``clk_sys`` and ``clk_ring`` north, ``clk_smp``
-south) into clock muxes placed at those pins. The neighbours' trees must be matched to the block's
+south, under lookup 0) into clock muxes placed at those pins. The neighbours' trees must be matched to the block's
 insertion delay, so that the pass-through and AHB budgets hold at the top. The table gives the
-arrival at the block's registers and SRAM clock pins, from the clock port, with the SDC's 5 %
-derates, from the layout of run r03. Figures that include the SRAM clock pins rest on the SRAMs'
-typical-only views and are estimates.
+arrival at the block's registers and SRAM clock pins, from the clock port, as late arrivals with the
+SDC's 5 % derate on the sign-off's extracted parasitics of run r05 (``make check-clocks``).
+Figures that include the SRAM clock pins rest on the SRAMs' typical-only views and are estimates.
 
 .. list-table:: Insertion delay in ns (first, mean, last arrival)
    :header-rows: 1
@@ -46,17 +46,17 @@ typical-only views and are estimates.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - clk_sys
-     - 2.865, 2.976, 3.165
-     - 1.616, 1.671, 1.766
-     - 1.092, 1.129, 1.185
+     - 2.666, 2.812, 3.011
+     - 1.456, 1.534, 1.631
+     - 0.958, 1.017, 1.083
    * - clk_smp
-     - 3.011, 3.094, 3.204
-     - 1.705, 1.749, 1.826
-     - 1.149, 1.184, 1.239
+     - 2.715, 2.840, 3.011
+     - 1.498, 1.570, 1.665
+     - 0.984, 1.042, 1.094
    * - clk_ring
-     - 2.034, 2.077, 2.125
-     - 1.119, 1.157, 1.195
-     - 0.743, 0.772, 0.803
+     - 2.164, 2.215, 2.302
+     - 1.159, 1.198, 1.259
+     - 0.758, 0.778, 0.812
 
 Resets and test
 ---------------
