@@ -21,10 +21,13 @@ moved 96 cells and rerouted 265 nets with no router violations.
            fail rule/ct.1_b: 2 of 'ct.1_b : maximum length of mcon : 0.17um' at (1160.23, 694.88) in frcc, (1160.23, 694.71) in frcc
    SIGNOFF FAIL frcc (not signed off): 27 passed; failed: drc
 
-The npc.2 markers are gone. The ct.1_b pair is the router's via on net7123 at the SET_B pin of
-``u_handler.u_transfer_engine.mram_csb0[1]`` (sdfstp_1), 0.17 um from the cell's own mcon; the
-router's checker passes it. It stands in ``signoff/pending`` and was not worked on further in this
-session.
+The npc.2 markers are gone. The ct.1_b pair marks two mcon cuts side by side, 0.30 um long as one
+cut against 0.17 um, at the router's via on net7123 by the SET_B pin of
+``u_handler.u_transfer_engine.mram_csb0[1]`` (sdfstp_1); the router's checker passes it. A trial
+ECO in a scratch layout folder swapped the flop for sdfstp_2, which moved it by 0.46 um; the
+kit's DRC deck, run on a 40 x 30 um clip of that GDS, still showed both markers at the same place,
+so both cuts are the router's. The trial was not kept, and the item stands in
+``signoff/pending``.
 
 .. list-table:: Before and after the ECO
    :header-rows: 1
