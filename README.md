@@ -56,8 +56,9 @@ Open, each in `signoff/pending` with its figure and cause:
 
 ## Using the repository
 
-The test command is `make ci` (`.ci/run` installs what it needs and calls it; 939 s on this
-machine at commit a7e2fb4, before coverage was added). It runs the sign-off's lock, design, bench,
+The test command is `make ci` (`.ci/run` installs what it needs and calls it; 1,024 s from a clean
+clone with an empty HOME on this machine at commit e5ded5b, 916 s of it the sign-off's function
+checks). It runs the sign-off's lock, design, bench,
 coverage and mutant checks, the flow through placement, equivalence of the placed netlist with
 the RTL, the early sign-off on the placed design, the floorplan check, the scan shift simulation
 and the four-state reset simulation.
