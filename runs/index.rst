@@ -63,3 +63,12 @@ commands and what followed from it.
      - 0
      - 2 (ct.1_b)
      - 0.438
+   * - `r06 <r06-make-signoff.rst>`_
+     - 926b422
+     - clean checkout to GDS, whole sign-off (OPEN)
+     - +0.503
+     - 0.00
+     - +0.088 (ff)
+     - 0
+     - 2 (ct.1_b, listed)
+     - 0.438

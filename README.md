@@ -10,7 +10,9 @@ at 80 MHz at ss, 1.60 V, 100 C, in a functional and a scan-shift mode.
 ![routed layout](doc/images/frcc_routed.png)
 
 The block is **not signed off**: the last whole sign-off (run r05, layout of commit a7e2fb4)
-passed 27 checks and failed DRC on two markers at one router via. The figures below come from that
+passed 27 checks and failed DRC on two markers at one router via. `make signoff` from a clean
+checkout (run r06, commit 926b422) rebuilt the same layout byte for byte and gave SIGNOFF OPEN,
+with that DRC item listed in `signoff/pending`. The figures below come from that
 run unless a row says otherwise; `runs/` holds every run that decided something.
 
 | target | limit | measured (r05) | by |
