@@ -6,7 +6,7 @@ synthesis to the repaired placement.
 
 The first floorplan split the height left over after the two macro tiers evenly, and filled the
 channels between macros with soft blockages. Global placement then pushed the handler's cells into
-the centre column and laypnr's routability estimate showed a worst spot of 356 %. Giving 70 % of
+the centre column and the router's routability estimate showed a worst spot of 356 %. Giving 70 % of
 the spare height to the band between the tiers and dropping the channel blockages brought the
 worst spot to 143 % (7 % of the die above 100 %), and the estimate says the design will route.
 Placement densities of 0.55 and 0.65 were both worse than 0.60.
