@@ -731,6 +731,36 @@ configuration registers.
      - the ring registers return to zero; an engine that asks for its configuration meanwhile
        stays in config and sets ``config_error``
 
+SRAM hold margin
+~~~~~~~~~~~~~~~~
+
+The SRAMs have a typical Liberty view only, so every corner checks their address, data, mask and
+select pins against the typical hold window (-0.056 ns). The kit's plain flip-flops
+(``dfxtp``, ``dfrtp`` and ``dfstp`` in all drive strengths) serve as the measure of how a hold
+window moves with the corner. ``scripts/flop_hold_scaling.py`` reads their D-pin hold tables at the
+three corners and takes the largest growth from tt over clock and data slews of 0.05 to 0.4 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - largest growth of a flop's hold
+     - margin at the SRAM input pins
+   * - ss_100C_1v60
+     - +0.048 ns (dfstp_2)
+     - 0.05 ns
+   * - tt_025C_1v80
+     - none
+     - 0
+   * - ff_n40C_1v95
+     - +0.062 ns (dfxtp_4)
+     - 0.07 ns
+
+The margin is rounded up to 10 ps and is an estimate, since it rests on the SRAMs' typical view.
+Both modes' constraints put it on the SRAM clock pins as extra hold uncertainty, chosen by the
+corner that sign-off names. The layout times every corner at once and repairs against the largest
+margin, 0.07 ns, at all of them.
+
 Each domain's reset state is synchronized into the others by ``reset_sync`` instances, and every
 crossing clears its toggles on both sides while either side is in reset. The owner of a state
 (the engine for the protocol status) sends it again when the reset ends. In ``scan_mode`` the
