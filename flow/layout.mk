@@ -27,7 +27,10 @@ export SDC_FILE := constraints/frcc_func.sdc
 export CORE_UTILIZATION := 45
 export CORE_ASPECT_RATIO := 0.667
 export CORE_MARGIN := 10
-export PLACE_GROWTH_PERCENT := 25
+# what the trees, repair, hold buffers and taps add to the scan netlist's area on the way to the
+# routed database: 21 % measured on run r05 (0.4544 mm2 routed), so that 45 % of the free core is
+# the routed utilization and the outline is the one frozen with the RTL
+export PLACE_GROWTH_PERCENT := 21
 export MACRO_PLACE_HALO := 10 10
 export MACRO_PLACE_CHANNEL := 60 60
 export MACRO_TOP_GRID := 6.9 0.8
@@ -56,6 +59,10 @@ export CAP_MARGIN := 20
 export SETUP_SLACK_MARGIN := 0.0
 export TNS_END_PERCENT := 100
 export DONT_USE_CELLS := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*
+export CLOCK_MUX_CELL := sky130_fd_sc_hd__mux2_8
+# the estimates of the routes put a net of 900 um at 0.43 ns of slew at the slow corner, and the
+# sign-off's extraction at 0.84 ns, so wires are cut at 600 um
+export MAX_WIRE_LENGTH := 600
 
 # corners and modes, from the clock tree on
 export CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -75,6 +82,11 @@ export CTS_MAX_SKEW := 0.2
 # with buffers alone clk_smp arrived about 0.6 ns later at the slow corner
 export CTS_BUFFERS := sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16 \
   sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
+# clk_scan reaches the three clock muxes at different times; the early ones get delay cells in steps
+# of about 0.5 ns at the slow corner
+export SCAN_TREE_DELAY_CELL := sky130_fd_sc_hd__clkdlybuf4s25_2
+export SCAN_TREE_DELAY_CELLS := 8
+export SCAN_TREE_TOLERANCE := 0.4
 export HOLD_SLACK_MARGIN := 0.1
 export HOLD_BUFFER_PERCENT := 20
 export HOLD_BUFFER_PREFIX := hold
@@ -99,10 +111,12 @@ export EXTRACTION_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
 # ECO
 export ECO_EXTRACTION_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export ECO_CUT_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__max.tlef
 export ECO_SLEW_MARGIN := 10
+# each round extracts the routes again and repairs what the last reroute left near the slew limit
+export ECO_ROUNDS := 3
 # the constraints' design-wide limit, in ns
 export MAX_TRANSITION := 0.75
-export ECO_SLEW_PINS := flow/eco_slew_pins.txt
 export ECO_BUFFER_CELL := sky130_fd_sc_hd__buf_4
 LAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
 CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
@@ -116,13 +130,14 @@ PLACE_SETTINGS := PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN MIN_ROU
   DONT_USE_CELLS
 STITCH_SETTINGS := SCAN_CHAINS SCAN_LOCKUP_CELL SCAN_OUT_GATE_CELL SCAN_SYNC_FIRST_STAGE
 REPAIR_SETTINGS := MAX_FANOUT SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT MIN_ROUTING_LAYER \
-  MAX_ROUTING_LAYER DONT_USE_CELLS TAP_CELL_NAME ENDCAP_CELL_NAME
+  MAX_ROUTING_LAYER DONT_USE_CELLS TAP_CELL_NAME ENDCAP_CELL_NAME CLOCK_PORTS CLOCK_MUX_CELL MAX_WIRE_LENGTH
 SCENE_SETTINGS := CORNERS CELL_LIB_DIR MACRO_LIB_FILES MODE_SDC_FILES
-CLOCK_TREE_SETTINGS := CLOCK_PORTS MODE_PORTS PORT_BUFFER_CELL CTS_MAX_SKEW CTS_BUFFERS HOLD_SLACK_MARGIN \
+CLOCK_TREE_SETTINGS := CLOCK_PORTS MODE_PORTS PORT_BUFFER_CELL CTS_MAX_SKEW CTS_BUFFERS SCAN_TREE_DELAY_CELL \
+  SCAN_TREE_DELAY_CELLS SCAN_TREE_TOLERANCE HOLD_SLACK_MARGIN \
   HOLD_BUFFER_PERCENT HOLD_BUFFER_PREFIX SETUP_SLACK_MARGIN TNS_END_PERCENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   DONT_USE_CELLS
 GLOBAL_ROUTE_SETTINGS := MODE_PORTS MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER \
-  ROUTING_LAYER_ADJUSTMENTS INCREMENTAL_ROUTE_ITERATIONS SLEW_REPAIR_ROUNDS ROUTE_SLEW_MARGIN CAP_MARGIN \
+  ROUTING_LAYER_ADJUSTMENTS INCREMENTAL_ROUTE_ITERATIONS SLEW_REPAIR_ROUNDS ROUTE_SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH \
   SETUP_SLACK_MARGIN TNS_END_PERCENT HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT HOLD_BUFFER_PREFIX DIODE_CELL \
   ANTENNA_RATIO_MARGIN DONT_USE_CELLS
 DETAILED_ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAILED_ROUTE_ITERATIONS
@@ -200,7 +215,7 @@ $(LAYOUT_DIR)/7_global_route.odb: $(LAYOUT_DIR)/global_route.stamp
 
 $(LAYOUT_DIR)/detailed_route.stamp: $(LAYOUT_DIR)/7_global_route.odb FORCE
 	$(call layout_stamp,$(LAYOUT_DIR)/7_global_route.odb $(SCENE_VIEWS) flow/setup.tcl flow/scenes.tcl \
-	  flow/detailed_route.tcl,$(SCENE_SETTINGS) $(DETAILED_ROUTE_SETTINGS))
+	  flow/pin_contacts.tcl flow/detailed_route.tcl,$(SCENE_SETTINGS) $(DETAILED_ROUTE_SETTINGS))
 
 $(LAYOUT_DIR)/8_detailed_route.odb: $(LAYOUT_DIR)/detailed_route.stamp
 	$(PNR) flow/detailed_route.tcl > $(LAYOUT_DIR)/8_detailed_route.log 2>&1 \
@@ -215,8 +230,8 @@ $(LAYOUT_DIR)/antenna_pins.txt: $(LAYOUT_DIR)/8_detailed_route.odb flow/antenna_
 
 $(LAYOUT_DIR)/eco.stamp: $(LAYOUT_DIR)/antenna_pins.txt FORCE
 	$(call layout_stamp,$(LAYOUT_DIR)/8_detailed_route.odb $(LAYOUT_DIR)/antenna_pins.txt $(SCENE_VIEWS) \
-	  $(ECO_EXTRACTION_RULES) $(ECO_SLEW_PINS) flow/setup.tcl flow/scenes.tcl flow/eco.tcl,$(SCENE_SETTINGS) \
-	  $(DETAILED_ROUTE_SETTINGS) DIODE_CELL ECO_EXTRACTION_RULES ECO_SLEW_MARGIN MAX_TRANSITION ECO_BUFFER_CELL CAP_MARGIN)
+	  $(ECO_EXTRACTION_RULES) $(ECO_CUT_LEF) flow/setup.tcl flow/scenes.tcl flow/pin_contacts.tcl flow/eco.tcl,$(SCENE_SETTINGS) \
+	  $(DETAILED_ROUTE_SETTINGS) DIODE_CELL ECO_EXTRACTION_RULES ECO_CUT_LEF ECO_SLEW_MARGIN ECO_ROUNDS MAX_WIRE_LENGTH MAX_TRANSITION ECO_BUFFER_CELL CAP_MARGIN)
 
 $(LAYOUT_DIR)/8_eco.odb: $(LAYOUT_DIR)/eco.stamp
 	$(PNR) flow/eco.tcl > $(LAYOUT_DIR)/8_eco.log 2>&1 || { tail -40 $(LAYOUT_DIR)/8_eco.log; exit 1; }

@@ -12,10 +12,25 @@ file mkdir $reports
 # slew, load and fanout; -case_ports takes in the mode inputs, which case analysis would leave alone
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 estimate_wires
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -case_ports
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length $::env(MAX_WIRE_LENGTH) \
+  -case_ports
 
 # setup at the slow corner
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+
+# clock muxes
+# each clock mux drives the root of its tree, and the strongest mux is about 0.16 ns faster than the
+# two-drive cell of the wrapper at the slow corner
+set block [ord::get_db_block]
+set mux_master [[ord::get_db] findMaster $::env(CLOCK_MUX_CELL)]
+foreach port $::env(CLOCK_PORTS) {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match *__mux2_* [[$inst getMaster] getName]] && [$inst getMaster] ne $mux_master} {
+      $inst swapMaster $mux_master
+    }
+  }
+}
 
 # legal places
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -24,7 +39,8 @@ improve_placement
 
 # legalizing stretches some wires past the slew and load limits again
 estimate_wires
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -case_ports
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length $::env(MAX_WIRE_LENGTH) \
+  -case_ports
 detailed_placement
 
 # checks

@@ -26,7 +26,7 @@ proc repair_slew_and_load {slew_margin cap_margin} {
     set_mode $mode
     unset_case_analysis [get_ports $::env(MODE_PORTS)]
   }
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $::env(MAX_WIRE_LENGTH)
   refresh_port_budgets
 }
 
