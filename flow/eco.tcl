@@ -1,6 +1,7 @@
 set ::all_corners 1
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/scenes.tcl
+source $::env(FLOW_DIR)/pin_contacts.tcl
 read_db $::env(LAYOUT_DIR)/8_detailed_route.odb
 
 # a tie cell or an and2_0 abutting some cells breaks the nitride poly cut spacing rule (npc.2); the
@@ -28,129 +29,161 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 
-global_route -start_incremental
-set before [cell_state $block]
-
-# slew on the wires as routed, with the slow corner's worst-case rules, because the estimate of the
-# global route left a pin 12 ps over its limit after routing; only the nets of pins within the margin
-# of their limit may change, so that the rest of the routed design stays as it is
-extract_parasitics -ext_model_file $::env(ECO_EXTRACTION_RULES)
-set limit [expr {$::env(MAX_TRANSITION) * (100.0 - $::env(ECO_SLEW_MARGIN)) / 100.0}]
-set_max_transition $limit [current_design]
-with_output_to_variable slew_report {
-  report_check_types -max_slew -violators
+# the sign-off's extraction of the slow corner: its worst-case rules, with the cut layers' resistance
+# from the kit's technology LEF of the same corner, since the platform's gives them none; the timer
+# takes an extraction only through a SPEF
+set tech_lef [open $::env(ECO_CUT_LEF)]
+set layer ""
+set cut 0
+foreach line [split [read $tech_lef] \n] {
+  if {[regexp {^LAYER (\S+)} $line -> layer]} {
+    set cut 0
+  } elseif {[regexp {^\s+TYPE CUT} $line]} {
+    set cut 1
+  } elseif {$cut && [regexp {^\s+RESISTANCE ([0-9.]+)} $line -> ohms]} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
 }
-set eco_nets {}
-foreach line [split $slew_report "\n"] {
-  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+close $tech_lef
+define_process_corner -ext_model_index 0 slow
+
+proc extract_slow {file} {
+  extract_parasitics -ext_model_file $::env(ECO_EXTRACTION_RULES)
+  write_spef $file
+  read_spef $file
+}
+
+proc slew_violators {limit} {
+  set_max_transition $limit [current_design]
+  with_output_to_variable slew_report {
+    report_check_types -max_slew -violators
+  }
+  set_max_transition $::env(MAX_TRANSITION) [current_design]
+  set violators {}
+  foreach line [split $slew_report "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      lappend violators $pin_name
+    }
+  }
+  return [lsort -unique $violators]
+}
+
+set margin_limit [expr {$::env(MAX_TRANSITION) * (100.0 - $::env(ECO_SLEW_MARGIN)) / 100.0}]
+set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]
+set summary [open $reports/eco.txt w]
+set violations 0
+set slew_index 0
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  global_route -start_incremental
+  set before [cell_state $block]
+
+  # slew on the wires as routed; only the nets of pins within the margin of their limit may change,
+  # so that the rest of the routed design stays as it is
+  extract_slow $reports/eco_slow_$round.spef
+  set eco_nets {}
+  foreach pin_name [slew_violators $margin_limit] {
     set net [get_nets -of_objects [get_pins $pin_name]]
     if {$net ne ""} {
       lappend eco_nets [get_full_name $net]
     }
   }
-}
-set eco_nets [lsort -unique $eco_nets]
-puts "eco: [llength $eco_nets] nets within $::env(ECO_SLEW_MARGIN) % of the slew limit"
-set_max_transition $::env(MAX_TRANSITION) [current_design]
-if {[llength $eco_nets] > 0} {
-  set_dont_touch [get_nets *]
-  unset_dont_touch [get_nets $eco_nets]
-  repair_slew_and_load $::env(ECO_SLEW_MARGIN) $::env(CAP_MARGIN)
-  unset_dont_touch [get_nets *]
-}
-
-# long nets that the sign-off found over the slew limit get a buffer halfway from the driver to the
-# named load; the router's own slew estimate missed them
-set file [open $::env(ECO_SLEW_PINS)]
-set slew_pins {}
-foreach line [split [read $file] "\n"] {
-  set line [string trim $line]
-  if {$line ne "" && ![string match "#*" $line]} {
-    lappend slew_pins $line
+  set eco_nets [lsort -unique $eco_nets]
+  if {[llength $eco_nets] > 0} {
+    set_dont_touch [get_nets *]
+    unset_dont_touch [get_nets $eco_nets]
+    repair_slew_and_load $::env(ECO_SLEW_MARGIN) $::env(CAP_MARGIN)
+    unset_dont_touch [get_nets *]
   }
-}
-close $file
-set index 0
-foreach pin_name $slew_pins {
-  set split [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-  if {$inst eq "NULL"} {
-    error "eco: no instance for $pin_name"
-  }
-  set load [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
-  set net [$load getNet]
-  set driver [$net getFirstOutput]
-  lassign [$load getAvgXY] found load_x load_y
-  lassign [$driver getAvgXY] found driver_x driver_y
-  set x [ord::dbu_to_microns [expr {($load_x + $driver_x) / 2}]]
-  set y [ord::dbu_to_microns [expr {($load_y + $driver_y) / 2}]]
-  insert_buffer -buffer_cell $::env(ECO_BUFFER_CELL) -load_pins [list $pin_name] -location [list $x $y] \
-    -buffer_name eco_slew_$index -net_name eco_slew_net_$index
-  incr index
-}
 
-# a diode beside each such pin, legalized outside the macro's keep-out
-set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]
-set index 0
-foreach item $pins {
-  lassign $item net_name inst_name pin_name
-  set net [$block findNet $net_name]
-  set inst [$block findInst $inst_name]
-  if {$net eq "NULL" || $inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
-    error "eco: no net $net_name or pin $inst_name/$pin_name"
+  # a load pin that the repair left within the margin gets a buffer halfway from its driver
+  set halfway 0
+  foreach pin_name [slew_violators $margin_limit] {
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set load [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+    if {$load eq "NULL" || [$load isOutputSignal] || [set driver [[$load getNet] getFirstOutput]] eq "NULL"} {
+      continue
+    }
+    lassign [$load getAvgXY] found load_x load_y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set x [ord::dbu_to_microns [expr {($load_x + $driver_x) / 2}]]
+    set y [ord::dbu_to_microns [expr {($load_y + $driver_y) / 2}]]
+    insert_buffer -buffer_cell $::env(ECO_BUFFER_CELL) -load_pins [list $pin_name] -location [list $x $y] \
+      -buffer_name eco_slew_$slew_index -net_name eco_slew_net_$slew_index
+    incr slew_index
+    incr halfway
   }
-  set box [[$inst findITerm $pin_name] getBBox]
-  set diode [odb::dbInst_create $block $diode_master "antenna_eco_$index"]
-  $diode setLocation [$box xMin] [$box yMin]
-  $diode setPlacementStatus PLACED
-  [$diode findITerm DIODE] connect $net
-  incr index
-}
-global_connect
-detailed_placement
-check_placement -verbose
 
-# every net of a cell that is new, resized or moved is routed again
-set after [cell_state $block]
-set touched {}
-set changed 0
-dict for {name state} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
-    incr changed
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
+  # a diode beside each pin over its antenna ratio, legalized outside the macro's keep-out
+  set diodes 0
+  if {$round == 1} {
+    foreach item $pins {
+      lassign $item net_name inst_name pin_name
+      set net [$block findNet $net_name]
+      set inst [$block findInst $inst_name]
+      if {$net eq "NULL" || $inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+        error "eco: no net $net_name or pin $inst_name/$pin_name"
+      }
+      set box [[$inst findITerm $pin_name] getBBox]
+      set diode [odb::dbInst_create $block $diode_master "antenna_eco_$diodes"]
+      $diode setLocation [$box xMin] [$box yMin]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm DIODE] connect $net
+      incr diodes
+    }
+  }
+  global_connect
+  detailed_placement
+  check_placement -verbose
+
+  # every net of a cell that is new, resized or moved is routed again
+  set after [cell_state $block]
+  set touched {}
+  set changed 0
+  dict for {name state} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+      incr changed
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set touched [$net getName] $net
+        }
       }
     }
   }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  set round_violations 0
+  if {[dict size $touched] > 0} {
+    set blockages [block_unlisted_contacts]
+    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+      -output_drc $reports/eco_drc_$round.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
+    release_unlisted_contacts $blockages
+    set drc_file [open $reports/eco_drc_$round.rpt]
+    set round_violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
+    close $drc_file
+  }
+  set violations [expr {$violations + $round_violations}]
+  puts $summary "round $round: diodes added $diodes, nets repaired for slew [llength $eco_nets],\
+    buffers halfway $halfway, cells new, resized or moved $changed, nets routed again [dict size $touched],\
+    router violations $round_violations"
+  if {$changed == 0} {
+    break
   }
 }
-global_route -end_incremental
-if {[dict size $touched] > 0} {
-  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
-}
 
-# checks
-set violations 0
-if {[file exists $reports/eco_drc.rpt]} {
-  set drc_file [open $reports/eco_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
-  close $drc_file
-}
-set summary [open $reports/eco.txt w]
-puts $summary "diodes added [llength $pins]"
-puts $summary "nets repaired for slew [llength $eco_nets]"
-puts $summary "buffers on named long nets [llength $slew_pins]"
-puts $summary "cells new, resized or moved $changed"
-puts $summary "nets routed again [dict size $touched]"
-puts $summary "router violations $violations"
+# the routes as they stand after the last round
+extract_slow $reports/eco_slow_final.spef
+set left [slew_violators $::env(MAX_TRANSITION)]
+puts $summary "pins over the slew limit after the rounds [llength $left] $left"
 close $summary
 if {$violations > 0} {
   error "eco: $violations router violations"
