@@ -16,7 +16,7 @@ handoff_run = sh -c '$(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }'
 
 .PHONY: handoff check-handoff signoff
 
-HANDOFF_CHECK = python3 scripts/check_handoff.py --dir $(HANDOFF_DIR) --design $(DESIGN_NAME) --corners $(CORNERS)
+HANDOFF_CHECK = python3 scripts/check_handoff.py --dir $(HANDOFF_DIR) --design $(DESIGN_NAME) --corners $(CORNERS) --def $(FINAL_DEF) --pins $(LAYOUT_DIR)/pins.csv --cell-lefs $(SC_LEF) $(ADDITIONAL_LEFS)
 
 handoff: $(HANDOFF_VIEWS)
 	$(HANDOFF_CHECK)
@@ -67,7 +67,7 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef $(HAND
 	  -- $(call handoff_run,HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_DATABASE=$(LAYOUT_DIR)/9_final.odb \
 	  HANDOFF_LIBERTY="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib $(MACRO_LIB_FILES)" \
 	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_$*.spef HANDOFF_SDC=$(HANDOFF_DIR)/model_func.sdc \
-	  HANDOFF_LIBRARY=$(DESIGN_NAME)_$* HANDOFF_TIMING_MODEL=$@ $(PNR) flow/handoff_views.tcl,$@.log)
+	  HANDOFF_LIBRARY=$(DESIGN_NAME)_$* HANDOFF_TIMING_MODEL=$@ SIGNOFF_CORNER=$* $(PNR) flow/handoff_views.tcl,$@.log)
 
 # whole run
 # a failed build stops the run, because nothing after it has a layout to judge; the own checks run after a
