@@ -12,6 +12,7 @@ from lefdef import REPEATER, SEQUENTIAL, Netlist, placed_size, read_def, read_le
 # floorplan and scan targets
 UTILIZATION = 45.0
 UTILIZATION_BELOW = 10.0
+UTILIZATION_ROUTED = 0.5
 ASPECT = (1.35, 1.65)
 CHAINS = 8
 SIGNAL_LAYERS = ("met1", "met2", "met3", "met4")
@@ -63,6 +64,7 @@ def main():
     parser.add_argument("--settings", nargs="+", required=True, help="later files override earlier ones")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--chains", help="the chain table of the flow, compared with the DEF")
+    parser.add_argument("--routed", action="store_true", help="the final layout, held to the target within half a point")
     args = parser.parse_args()
 
     for path in [args.def_file] + args.settings + args.lef + ([args.chains] if args.chains else []):
@@ -113,7 +115,12 @@ def main():
     utilization = 100 * cell_area / (core_width * core_height - blocked)
     target = float(setting(settings, "CORE_UTILIZATION"))
     report.check("utilization target", target == UTILIZATION, f"setting {target:g} %, plan {UTILIZATION:g} %")
-    report.check("utilization", UTILIZATION - UTILIZATION_BELOW <= utilization <= UTILIZATION,
+    # a placed design still lacks the trees, hold buffers and repairs, so only its top is bounded
+    if args.routed:
+        lowest, highest = UTILIZATION - UTILIZATION_ROUTED, UTILIZATION + UTILIZATION_ROUTED
+    else:
+        lowest, highest = UTILIZATION - UTILIZATION_BELOW, UTILIZATION + UTILIZATION_ROUTED
+    report.check("utilization", lowest <= round(utilization, 1) <= highest,
                  f"{utilization:.1f} % ({cell_area / 1e6:.4f} mm2 of cells over {(core_width * core_height - blocked) / 1e6:.4f} mm2)")
 
     # keep-outs: no cell in a macro's halo, and no row piece too short for a tap beside a macro

@@ -19,7 +19,7 @@ def main():
     args = parser.parse_args()
 
     command = [sys.executable, str(FLOORPLAN_CHECK), "--def", args.def_file, "--settings", *args.settings,
-               "--lef", *args.lef]
+               "--lef", *args.lef, "--routed"]
     result = subprocess.run(command, capture_output=True, text=True)
     found = [LINE.match(line) for line in result.stdout.splitlines() if LINE.match(line)]
     if len(found) != 1:
