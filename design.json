@@ -104,7 +104,9 @@
       "+test=epoch",
       "+test=clocksync +first=0 +last=3",
       "+test=clocksync +first=4 +last=7",
-      "+test=startup"
+      "+test=startup",
+      "+test=short_nit",
+      "+test=high_ids"
     ]
   },
   "spec": "doc/plan.rst",
