@@ -191,3 +191,41 @@ Second round
 The epoch counter is 11 bits wide, so a frame on the other channel exactly a multiple of 2048
 cycles after the stored copy, with the same slot and cycle, would still be taken for the second
 copy. This is not covered by a test.
+
+Mutants that survive
+--------------------
+
+The sign-off draws the same 30 mutants over all modules and 20 in control logic on every run.
+Of the eight that survived the testbench of run r05, three are now caught by checks written from
+the specification: the status read right after ``rst_smp_n`` falls (``resets``, mutant 30), frame
+IDs above 1023 on both channels (``high_ids``, mutant 90) and a NIT that an offset correction cuts
+to 5 or 6 microticks (``short_nit``, mutant 104). The other five change nothing that the
+specification promises at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - module and mutation
+     - why no test tells it from the design
+   * - 25
+     - ``rx_sampler``: ``history`` loses its reset
+     - In reset the RxD synchronizer feeds zeros into ``history``, and after the enable the first
+       bit strobe takes the vote of the fifth edge, whose samples all follow the enable.
+   * - 27
+     - ``gray_pointer`` (FIFO A read side): ``src_gray`` loses its reset
+     - It loads the held zero pointer at the first clk_sys edge in reset. Only a ``rst_sys_n`` pulse
+       shorter than one clk_sys period could show the old pointer, for one clk_smp cycle.
+   * - 32
+     - ``serial_crc`` (header CRC of encoder A): feedback inverted
+     - The added term does not depend on the data, and its bit 10 is 0 at all eleven shifts that
+       send the CRC, so every header goes out with the same CRC (also seen on 1,000 random
+       headers).
+   * - 93
+     - ``transmit_channel`` (channel B): TXR sampled in every cycle
+     - It differs only for a ``TXR_SET`` that completes within three clk_sys cycles of the slot's
+       read of header word 0, where the specification allows the data frame or the null frame.
+   * - 108
+     - ``transfer_engine``: the ``HOST_IDLE`` term of ``host_free`` stuck at 1
+     - A read-ahead that matches the host job's address can be seen only while the job is in
+       ``HOST_IDLE``, so the term never changes the outcome.
