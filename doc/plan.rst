@@ -5,7 +5,9 @@ FRCC is a dual-channel FlexRay communication controller for an automotive gatewa
 microcontroller. It is one flat sky130 block (``frcc``) with two channel codecs, a protocol
 engine with clock synchronization, a message handler behind a 32-bit AHB-Lite slave, a
 configuration ring node and a two-stage pass-through for the DMA write path that crosses the
-block. It holds eight SRAM macros and about 36,000 standard cells. The ports, the host's
+block. It holds eight SRAM macros and 30,248 standard cells as synthesized at ``BUFFER_COUNT`` =
+128, the top of its range (about 36,000 was the estimate before the first synthesis); the routed
+layout adds the scan, the trees, repair and hold buffers. The ports, the host's
 registers and the outcome of every conflict are given in the interface description (FRCC
 interface). This document gives the units, their timing, the memories, the clocks and resets,
 the floorplan and the power grid.
@@ -811,22 +813,34 @@ their channel. The pass-through crosses the middle band from the west edge to th
      - mirror of FIFO A
 
 The core is sized from the synthesized cell area. At ``BUFFER_COUNT`` = 128 the netlist holds
-0.314 mm2 of cells. The scan flops add 0.048 mm2, and the clock trees, repair and hold buffers
-are allowed 25 %, which gives 0.468 mm2. The macros with their 10 um keep-outs take 2.089 mm2. At
-45 % utilization the cells need 1.041 mm2 of free rows, so the core is 2172.1 x 1441.6 um
-(3.131 mm2, 1.51:1) and the die 2192.4 x 1463.4 um. Channels between macros are at least 60 um.
-The message RAM banks sit against the north core edge, inside their keep-outs, so no rows lie
-above them; cells placed in such a strip had to reach the middle band past the corners of the
-centre column, which overflowed the global route at 45 %. The few north-edge pins of the banks
-are reached through the keep-out. Each macro's top edge lies 0.8 um above a multiple of 6.9 um,
-which keeps the router's access to the SRAM pins clean. Of the height left over after the two
-tiers, most goes to the band between them (187 um), where the handler, the status vectors and the
-pass-through lie, and the rest to the band along the south edge (116 um).
+0.314 mm2 of cells. The scan flops add 0.048 mm2, and the clock trees, repair, hold buffers and
+taps add 21 %, the growth measured from the scan netlist to the routed database of run r05, which
+gives 0.453 mm2. The macros with their 10 um keep-outs take 2.089 mm2. At 45 % utilization the
+cells need 1.007 mm2 of free rows. The south tier sets the width: two FIFOs, two lookups and five
+channels of at least 60 um need 2170.2 um, so the core is 2172.1 x 1425.3 um (3.096 mm2, 1.52:1)
+and the die 2192.36 x 1447.04 um (3.172 mm2), inside the outline frozen with the RTL. The message
+RAM banks sit against the north core edge, inside their keep-outs, so no rows lie above them;
+cells placed in such a strip had to reach the middle band past the corners of the centre column,
+which overflowed the global route at 45 %. The few north-edge pins of the banks are reached
+through the keep-out. Each macro's top edge lies 0.8 um above a multiple of 6.9 um, which keeps
+the router's access to the SRAM pins clean. Of the height left over after the two tiers, most
+goes to the band between them (176 um), where the handler, the status vectors and the
+pass-through lie, and the rest to the band along the south edge (113 um).
 
 The clock muxes are placed within 30 um of their clock pins: clk_sys and clk_ring at the north
-edge, clk_smp at the south edge under lookup 0, near the centre of its sinks. clk_scan is routed
-from its south pin to all three. The trees are built from buffers and clock inverters with a
-skew bound of 0.2 ns, because the routes add about 0.3 ns of skew against the 0.6 ns limit.
+edge, clk_smp at the south edge under lookup 0, near the centre of its sinks. Each mux drives the
+root of its tree, so the layout gives it the strongest mux cell (mux2_8), about 0.16 ns faster at
+ss than the wrapper's mux2_2. The trees are built from buffers and clock inverters with a skew
+bound of 0.2 ns, because the routes add about 0.3 ns of skew against the 0.6 ns limit. The gated
+subtree of codec A sets the clk_smp insertion delay: mux, root and leaf inverter, the codec's
+clock gate and five levels of inverters under it, whose registers span the south band from the
+decoder beside the receive pins to the encoder near the transmit buffers.
+
+clk_scan is routed from its south pin to all three muxes and reaches the north ones about 1.5 ns
+after the clk_smp mux at ss. In shift mode every port register must lie within 1.2 ns of the mean
+arrival, so the test input of each early mux gets clock delay cells (``clkdlybuf4s25``, about
+0.5 ns each at ss) until the mean shift arrivals of the three trees lie within 0.4 ns of the
+latest.
 
 Pins
 ~~~~
@@ -846,8 +860,9 @@ Pins
      - ``fr_a_*`` (west half), ``clk_smp``, ``rst_smp_n``, ``clk_scan``, ``scan_*``, ``fr_b_*``
        (east half)
 
-The pass-through pins are on met3 at a 1.36 um pitch, and every bit leaves the east edge at the
-height at which it enters the west edge. ``flow/pins.py`` writes the order, which is published in
+The pass-through pins are on met3 at the widest pitch of up to four tracks that the middle band
+holds (2.04 um at its present height), and every bit leaves the east edge at the height at which
+it enters the west edge. ``flow/pins.py`` writes the order, which is published in
 the integration notes. The other pins are on met2 (north and south) or met3 (west and east).
 
 Power grid
@@ -874,8 +889,7 @@ review or a failing test, and is recorded with it in the run records.
 
 The standard-cell area measured on the routed database of run r05, taps and all buffers included,
 is 0.4544 mm2. At 45 % utilization the cells need 1.0098 mm2 of free core; with the macros and
-their keep-outs (2.0885 mm2) the core is 3.098 mm2, which at 3:2 is 2155.8 x 1437.2 um, and with
-the core margins the die is about 2176.0 x 1459.0 um (3.175 mm2). The layout of run r05 was sized
-before this measurement, from the synthesized area and a 25 % allowance for the trees, repair and
-hold buffers, so its core (2172.1 x 1441.6 um, 3.131 mm2) is 1.1 % larger and its measured
-utilization is 43.5 %.
+their keep-outs (2.0885 mm2) the core is 3.098 mm2, and with the core margins the die is at most
+3.175 mm2 (2176.0 x 1459.0 um at 3:2). The layout is sized to it from the measured growth (see
+Floorplan); since the south tier fixes the width at 2172.1 um, the core is lower than 3:2 and the
+die is 3.172 mm2.
