@@ -45,9 +45,10 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 # the specification (Clocks and resets, SRAM hold margin) derives a margin from how the plain flops'
 # hold grows from tt to each corner: 0.05 ns at ss and 0.07 ns at ff, an estimate. It stands on the
 # macros' clock pins as hold uncertainty, which covers every address, data, mask and select pin of
-# their ports. A pin's uncertainty takes the place of its clock's, so the clock's own figures are
-# put back (every SRAM clock pin is on clk_sys or clk_smp, which share these figures). Sign-off names the corner; the layout, which times all corners at once, takes
-# the largest margin.
+# their ports. A pin's uncertainty takes the place of its clock's and is held to every clock's
+# figures, so its setup figure is the largest of the mode (1.0 ns), which costs nothing against the
+# SRAM input pins' 4 ns of setup slack at ss. Sign-off names the corner; the layout, which times
+# all corners at once, takes the largest margin.
 set sram_hold_margins {ss_100C_1v60 0.05 tt_025C_1v80 0.0 ff_n40C_1v95 0.07}
 if {[info exists ::env(SIGNOFF_CORNER)] && [dict exists $sram_hold_margins $::env(SIGNOFF_CORNER)]} {
   set sram_hold_margin [dict get $sram_hold_margins $::env(SIGNOFF_CORNER)]
@@ -55,7 +56,7 @@ if {[info exists ::env(SIGNOFF_CORNER)] && [dict exists $sram_hold_margins $::en
   set sram_hold_margin [tcl::mathfunc::max {*}[dict values $sram_hold_margins]]
 }
 set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] -filter "name =~ clk*"]
-set_clock_uncertainty -setup 0.4 $sram_clock_pins
+set_clock_uncertainty -setup 1.0 $sram_clock_pins
 set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] $sram_clock_pins
 
 # slew limit
