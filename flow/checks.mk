@@ -18,7 +18,7 @@ HOLD_PREFIX ?= $(or $(HOLD_BUFFER_PREFIX),hold)
 # no cell carries the prefix before hold repair; after it, none would mean a wrong prefix
 CHECK_AFTER_HOLD_REPAIR ?= $(if $(filter $(PLACED_DEF),$(CHECK_DEF)),no,yes)
 
-.PHONY: checks check-scan check-reset check-clocks check-hold-area check-utilization
+.PHONY: checks check-scan check-reset check-clocks check-hold-area check-hold-classes check-utilization
 
 check-scan: $(CHECK_NETLIST)
 	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
@@ -38,6 +38,19 @@ check-hold-area: $(CHECK_DEF)
 	python3 scripts/hold_area.py $(CHECK_DEF) --lib $(CHECK_SLOW_LIB) --lef $(SC_LEF) --prefix $(HOLD_PREFIX) \
 	  $(if $(filter yes,$(CHECK_AFTER_HOLD_REPAIR)),--repaired) --out $(CHECKS_DIR)/hold_area.csv
 
+# hold by endpoint class on the routed layout, and the misses before hold repair; the layout's files are only
+# read, never made from here. HOLD_CLASSES_TABLES names the output folder of an earlier run, whose tables are
+# judged again without the timer.
+check-hold-classes:
+	python3 scripts/hold_classes.py --final-def $(FINAL_DEF) --unrepaired $(LAYOUT_DIR)/6_clock_tree_unrepaired.odb \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --cell-libs $(CELL_LIB_DIR) --macro-libs $(MACRO_LIB_FILES) \
+	  --area-lib $(CHECK_SLOW_LIB) --sdc $(MODE_SDC_FILES) --rc $(PLATFORM_DIR)/setRC.tcl \
+	  --rules $(foreach corner,$(CORNERS),$(corner) $(call RC_RULES,$(corner))) \
+	  --cut-lefs $(foreach corner,$(CORNERS),$(corner) $(call CUT_LEF,$(corner))) --corners $(CORNERS) \
+	  --prefix $(HOLD_BUFFER_PREFIX) --lockup-cell $(SCAN_LOCKUP_CELL) --sta "$(OPENROAD) -no_init -no_splash -exit" \
+	  --layout-tool "$(PNR)" --threads $(CHECKS_THREADS) --jobs 4 $(if $(HOLD_CLASSES_TABLES),--tables $(HOLD_CLASSES_TABLES)) \
+	  --out $(CHECKS_DIR)/hold_classes
+
 check-utilization: kit $(CHECK_DEF)
 	python3 scripts/utilization.py --def $(CHECK_DEF) --settings flow/layout.mk \
 	  --lef $(TECH_LEF) $(SC_LEF) $(KIT_LEFS) --out $(CHECKS_DIR)/utilization.csv
@@ -45,7 +58,7 @@ check-utilization: kit $(CHECK_DEF)
 # every check runs, and the target fails if any of them failed
 checks:
 	@failed=""; \
-	for check in check-reset check-scan check-clocks check-hold-area check-utilization; do \
+	for check in check-reset check-scan check-clocks check-hold-area check-hold-classes check-utilization; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
