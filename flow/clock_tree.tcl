@@ -49,62 +49,9 @@ refresh_port_budgets
 # test clock
 # clk_scan enters at the south edge and reaches the clk_sys and clk_ring muxes at the north edge about
 # 1.5 ns after the clk_smp mux at the slow corner, while every port register in shift mode must lie
-# within 1.2 ns of their mean arrival; the test input of each mux whose tree is early gets clock delay
-# cells until the mean shift arrivals of the three trees are within SCAN_TREE_TOLERANCE of the latest
-set scan_scene shift_[lindex $::env(CORNERS) 0]
-proc shift_tree_mean {clock scene} {
-  set_mode func
-  set pins [all_registers -clock $clock -edge_triggered -clock_pins]
-  set_mode shift
-  set total 0.0
-  set count 0
-  foreach pin $pins {
-    with_output_to_variable text {
-      report_arrival -scene $scene -digits 4 $pin
-    }
-    if {[regexp {\(clk_scan \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-      set total [expr {$total + ($early + $late) / 2}]
-      incr count
-    }
-  }
-  if {$count == 0} {
-    error "no shift arrival at the registers of $clock"
-  }
-  return [expr {$total / $count}]
-}
-
-set scan_muxes [dict create]
-foreach clock {clk_sys clk_smp clk_ring} {
-  foreach iterm [[[[ord::get_db_block] findBTerm $clock] getNet] getITerms] {
-    dict set scan_muxes $clock [[$iterm getInst] getName]
-  }
-}
-set index 0
-for {set round 0} {$round < $::env(SCAN_TREE_DELAY_CELLS)} {incr round} {
-  set means [dict create]
-  foreach clock [dict keys $scan_muxes] {
-    dict set means $clock [shift_tree_mean $clock $scan_scene]
-  }
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
-  set early {}
-  dict for {clock mean} $means {
-    if {$latest - $mean > $::env(SCAN_TREE_TOLERANCE)} {
-      lappend early $clock
-    }
-  }
-  puts "test clock: mean shift arrivals $means"
-  if {$early eq ""} {
-    break
-  }
-  foreach clock $early {
-    insert_buffer -buffer_cell $::env(SCAN_TREE_DELAY_CELL) -load_pins [list "[dict get $scan_muxes $clock]/A1"] \
-      -buffer_name scan_delay_$index -net_name scan_delay_net_$index
-    incr index
-  }
-  detailed_placement
-  estimate_wires
-}
-puts "test clock: $index delay cells"
+# within 1.2 ns of their mean arrival; the trees are balanced here and again on the global routes
+balance_test_clock scan_delay estimate_wires
+refresh_port_budgets
 
 # setup at the slow corner, then hold in every scene
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)

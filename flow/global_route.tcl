@@ -64,6 +64,14 @@ for {set round 1} {$round < $::env(SLEW_REPAIR_ROUNDS)} {incr round} {
 
 # antennas, on the routes; the repeaters that the repair puts in take a last round of repairs
 repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+
+# the test clock's long route to the north muxes picks up repair and antenna buffers, so the trees are
+# balanced again on the routes, ahead of the last repair
+global_route -start_incremental
+balance_test_clock scan_route_delay {estimate_parasitics -global_routing}
+global_route -end_incremental -congestion_iterations $::env(INCREMENTAL_ROUTE_ITERATIONS) -allow_congestion
+estimate_parasitics -global_routing
+refresh_port_budgets
 repair_on_routes {design setup hold}
 check_placement -verbose
 set antennas [check_antennas -report_file $reports/global_route_antennas.rpt]

@@ -118,3 +118,63 @@ proc report_hold_buffers {file} {
   puts $out [format "share                %.2f %%" [expr {100.0 * $hold / $cells}]]
   close $out
 }
+
+# the test input of each clock mux whose tree is early in shift mode gets clock delay cells, until the
+# mean shift arrivals of the three trees at the slow corner lie within SCAN_TREE_TOLERANCE of the latest
+proc shift_tree_mean {clock scene} {
+  set_mode func
+  set pins [all_registers -clock $clock -edge_triggered -clock_pins]
+  set_mode shift
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    with_output_to_variable text {
+      report_arrival -scene $scene -digits 4 $pin
+    }
+    if {[regexp {\(clk_scan \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      set total [expr {$total + ($early + $late) / 2}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no shift arrival at the registers of $clock"
+  }
+  return [expr {$total / $count}]
+}
+
+proc balance_test_clock {prefix estimate} {
+  set scene shift_[lindex $::env(CORNERS) 0]
+  set muxes [dict create]
+  foreach clock {clk_sys clk_smp clk_ring} {
+    foreach iterm [[[[ord::get_db_block] findBTerm $clock] getNet] getITerms] {
+      dict set muxes $clock [[$iterm getInst] getName]
+    }
+  }
+  set index 0
+  for {set round 0} {$round <= $::env(SCAN_TREE_DELAY_CELLS)} {incr round} {
+    set means [dict create]
+    foreach clock [dict keys $muxes] {
+      dict set means $clock [shift_tree_mean $clock $scene]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set early {}
+    dict for {clock mean} $means {
+      if {$latest - $mean > $::env(SCAN_TREE_TOLERANCE)} {
+        lappend early $clock
+      }
+    }
+    puts "test clock: mean shift arrivals $means"
+    if {$early eq "" || $round == $::env(SCAN_TREE_DELAY_CELLS)} {
+      break
+    }
+    foreach clock $early {
+      insert_buffer -buffer_cell $::env(SCAN_TREE_DELAY_CELL) -load_pins [list "[dict get $muxes $clock]/A1"] \
+        -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+      incr index
+    }
+    detailed_placement
+    {*}$estimate
+  }
+  puts "test clock: $index delay cells"
+  return $index
+}
