@@ -53,12 +53,18 @@ proc extract_slow {file} {
   read_spef $file
 }
 
+# the mode inputs are constant in every mode, which hides the slew of their nets from the timer, and
+# sign-off counts it, so their case analysis is lifted for the check
 proc slew_violators {limit} {
-  set_max_transition $limit [current_design]
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports $::env(MODE_PORTS)]
+    set_max_transition $limit [current_design]
+  }
   with_output_to_variable slew_report {
     report_check_types -max_slew -violators
   }
-  set_max_transition $::env(MAX_TRANSITION) [current_design]
+  refresh_port_budgets
   set violators {}
   foreach line [split $slew_report "\n"] {
     if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {

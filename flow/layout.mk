@@ -231,7 +231,7 @@ $(LAYOUT_DIR)/antenna_pins.txt: $(LAYOUT_DIR)/8_detailed_route.odb flow/antenna_
 $(LAYOUT_DIR)/eco.stamp: $(LAYOUT_DIR)/antenna_pins.txt FORCE
 	$(call layout_stamp,$(LAYOUT_DIR)/8_detailed_route.odb $(LAYOUT_DIR)/antenna_pins.txt $(SCENE_VIEWS) \
 	  $(ECO_EXTRACTION_RULES) $(ECO_CUT_LEF) flow/setup.tcl flow/scenes.tcl flow/pin_contacts.tcl flow/eco.tcl,$(SCENE_SETTINGS) \
-	  $(DETAILED_ROUTE_SETTINGS) DIODE_CELL ECO_EXTRACTION_RULES ECO_CUT_LEF ECO_SLEW_MARGIN ECO_ROUNDS MAX_WIRE_LENGTH MAX_TRANSITION ECO_BUFFER_CELL CAP_MARGIN)
+	  $(DETAILED_ROUTE_SETTINGS) MODE_PORTS DIODE_CELL ECO_EXTRACTION_RULES ECO_CUT_LEF ECO_SLEW_MARGIN ECO_ROUNDS MAX_WIRE_LENGTH MAX_TRANSITION ECO_BUFFER_CELL CAP_MARGIN)
 
 $(LAYOUT_DIR)/8_eco.odb: $(LAYOUT_DIR)/eco.stamp
 	$(PNR) flow/eco.tcl > $(LAYOUT_DIR)/8_eco.log 2>&1 || { tail -40 $(LAYOUT_DIR)/8_eco.log; exit 1; }
