@@ -26,7 +26,9 @@ export SDC_FILE := constraints/frcc_func.sdc
 # floorplan
 export CORE_UTILIZATION := 45
 export CORE_ASPECT_RATIO := 0.667
-export CORE_MARGIN := 10
+# the die margin holds the pins and the ends of the supply straps; at 10 um a netlist 0.1 % larger
+# added a row and took the die past the outline frozen with the RTL (3.178 against 3.175 mm2)
+export CORE_MARGIN := 5
 # what the trees, repair, hold buffers and taps add to the scan netlist's area on the way to the
 # routed database: 21 % measured on run r05 (0.4544 mm2 routed), so that 45 % of the free core is
 # the routed utilization and the outline is the one frozen with the RTL
@@ -60,6 +62,8 @@ export SETUP_SLACK_MARGIN := 0.0
 export TNS_END_PERCENT := 100
 export DONT_USE_CELLS := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*
 export CLOCK_MUX_CELL := sky130_fd_sc_hd__mux2_8
+export TIE_CELL := sky130_fd_sc_hd__conb_1
+export TIE_SEPARATION := 1
 # the estimates of the routes put a net of 900 um at 0.43 ns of slew at the slow corner, and the
 # sign-off's extraction at 0.84 ns, so wires are cut at 600 um
 export MAX_WIRE_LENGTH := 600
@@ -130,7 +134,7 @@ PLACE_SETTINGS := PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN MIN_ROU
   DONT_USE_CELLS
 STITCH_SETTINGS := SCAN_CHAINS SCAN_LOCKUP_CELL SCAN_OUT_GATE_CELL SCAN_SYNC_FIRST_STAGE
 REPAIR_SETTINGS := MAX_FANOUT SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT MIN_ROUTING_LAYER \
-  MAX_ROUTING_LAYER DONT_USE_CELLS TAP_CELL_NAME ENDCAP_CELL_NAME CLOCK_PORTS CLOCK_MUX_CELL MAX_WIRE_LENGTH
+  MAX_ROUTING_LAYER DONT_USE_CELLS TAP_CELL_NAME ENDCAP_CELL_NAME CLOCK_PORTS CLOCK_MUX_CELL TIE_CELL TIE_SEPARATION MAX_WIRE_LENGTH
 SCENE_SETTINGS := CORNERS CELL_LIB_DIR MACRO_LIB_FILES MODE_SDC_FILES
 CLOCK_TREE_SETTINGS := CLOCK_PORTS MODE_PORTS PORT_BUFFER_CELL CTS_MAX_SKEW CTS_BUFFERS SCAN_TREE_DELAY_CELL \
   SCAN_TREE_DELAY_CELLS SCAN_TREE_TOLERANCE HOLD_SLACK_MARGIN \

@@ -9,6 +9,14 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set reports $::env(LAYOUT_DIR)/reports
 file mkdir $reports
 
+# ties
+# each load of a tie cell gets a tie cell of its own beside it; a long tie net, buffered by the
+# repairs, is a constant to the router's timer, which then gives it no slew, while sign-off's timer
+# counts it (a clkbuf_1 on such a net reached 1.55 ns in r10)
+foreach port {LO HI} {
+  repair_tie_fanout -separation $::env(TIE_SEPARATION) $::env(TIE_CELL)/$port
+}
+
 # slew, load and fanout; -case_ports takes in the mode inputs, which case analysis would leave alone
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 estimate_wires
