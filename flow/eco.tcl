@@ -145,7 +145,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   detailed_placement
   check_placement -verbose
 
-  # every net of a cell that is new, resized or moved is routed again
+  # every net of a cell that is new, resized or moved is routed again, with few rounds against
+  # overflow as on the global routes: with the router's default rounds, nets repaired here went a
+  # millimetre round the crowded middle band and came back over the slew limit
   set after [cell_state $block]
   set touched {}
   set changed 0
@@ -166,7 +168,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental
+  global_route -end_incremental -congestion_iterations $::env(INCREMENTAL_ROUTE_ITERATIONS) -allow_congestion
   set round_violations 0
   if {[dict size $touched] > 0} {
     set blockages [block_unlisted_contacts]

@@ -52,7 +52,9 @@ export SCAN_OUT_GATE_CELL := sky130_fd_sc_hd__and2_1
 export SCAN_SYNC_FIRST_STAGE := (^|\.)stage1($$|\$$|\[)
 
 # placement
-export PLACE_DENSITY := 0.60
+# the middle band above lookup 0 asked the router for 156 % of its tracks at 0.60, and nets that the
+# ECO repaired there went a millimetre round it and came back over the slew limit
+export PLACE_DENSITY := 0.55
 export GPL_TIMING_DRIVEN := 1
 export GPL_ROUTABILITY_DRIVEN := 1
 export MAX_FANOUT := 24
@@ -235,7 +237,7 @@ $(LAYOUT_DIR)/antenna_pins.txt: $(LAYOUT_DIR)/8_detailed_route.odb flow/antenna_
 $(LAYOUT_DIR)/eco.stamp: $(LAYOUT_DIR)/antenna_pins.txt FORCE
 	$(call layout_stamp,$(LAYOUT_DIR)/8_detailed_route.odb $(LAYOUT_DIR)/antenna_pins.txt $(SCENE_VIEWS) \
 	  $(ECO_EXTRACTION_RULES) $(ECO_CUT_LEF) flow/setup.tcl flow/scenes.tcl flow/pin_contacts.tcl flow/eco.tcl,$(SCENE_SETTINGS) \
-	  $(DETAILED_ROUTE_SETTINGS) MODE_PORTS DIODE_CELL ECO_EXTRACTION_RULES ECO_CUT_LEF ECO_SLEW_MARGIN ECO_ROUNDS MAX_WIRE_LENGTH MAX_TRANSITION ECO_BUFFER_CELL CAP_MARGIN)
+	  $(DETAILED_ROUTE_SETTINGS) MODE_PORTS INCREMENTAL_ROUTE_ITERATIONS DIODE_CELL ECO_EXTRACTION_RULES ECO_CUT_LEF ECO_SLEW_MARGIN ECO_ROUNDS MAX_WIRE_LENGTH MAX_TRANSITION ECO_BUFFER_CELL CAP_MARGIN)
 
 $(LAYOUT_DIR)/8_eco.odb: $(LAYOUT_DIR)/eco.stamp
 	$(PNR) flow/eco.tcl > $(LAYOUT_DIR)/8_eco.log 2>&1 || { tail -40 $(LAYOUT_DIR)/8_eco.log; exit 1; }
