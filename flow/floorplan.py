@@ -98,7 +98,7 @@ def main():
     aspect = float(setting("CORE_ASPECT_RATIO"))
     halo = float(setting("MACRO_PLACE_HALO").split()[0])
     channel = float(setting("MACRO_PLACE_CHANNEL").split()[0])
-    margin = float(setting("CORE_MARGIN"))
+    margin_x, margin_y = (float(v) for v in setting("CORE_MARGIN").split())
     growth = float(setting("PLACE_GROWTH_PERCENT")) / 100
     top_pitch, top_offset = (float(v) for v in setting("MACRO_TOP_GRID").split())
     tap_cell = setting("TAP_CELL_NAME")
@@ -155,13 +155,13 @@ def main():
     extra = height - least_height
     middle_band = channel + 0.7 * extra
 
-    die_width = snap(width + 2 * margin, SITE_WIDTH, "up")
-    core_x0 = snap(margin, SITE_WIDTH, "up")
-    core_y0 = snap(margin, ROW_HEIGHT, "up")
+    die_width = snap(width + 2 * margin_x, SITE_WIDTH, "up")
+    core_x0 = snap(margin_x, SITE_WIDTH, "up")
+    core_y0 = snap(margin_y, ROW_HEIGHT, "up")
     rows = math.ceil(height / ROW_HEIGHT)
     core_x1 = core_x0 + snap(width, SITE_WIDTH, "up")
     core_y1 = round(core_y0 + rows * ROW_HEIGHT, 4)
-    die_height = snap(core_y1 + margin, ROW_HEIGHT, "up")
+    die_height = snap(core_y1 + margin_y, ROW_HEIGHT, "up")
 
     def top_on_grid(top, mode):
         return round(snap(top - top_offset, top_pitch, mode) + top_offset, 4)
