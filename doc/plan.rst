@@ -827,9 +827,8 @@ which overflowed the global route at 45 %. The few north-edge pins of the banks 
 through the keep-out. Each macro's top edge lies 0.8 um above a multiple of 6.9 um, which keeps
 the router's access to the SRAM pins clean. Of the height left over after the two tiers, most
 goes to the band between them (176 um), where the handler, the status vectors and the
-pass-through lie, and the rest to the band along the south edge (112 um). Global placement aims
-at a cell density of 0.55, because at 0.60 the router was asked for 156 % of the tracks in the
-middle band above lookup 0. Each load of a tie cell gets its own tie beside it.
+pass-through lie, and the rest to the band along the south edge (112 um). Each load of a tie cell
+gets its own tie beside it.
 
 The clock muxes are placed within 30 um of their clock pins: clk_sys and clk_ring at the north
 edge, clk_smp at the south edge under lookup 0, near the centre of its sinks. Each mux drives the

@@ -54,9 +54,7 @@ export SCAN_OUT_GATE_CELL := sky130_fd_sc_hd__and2_1
 export SCAN_SYNC_FIRST_STAGE := (^|\.)stage1($$|\$$|\[)
 
 # placement
-# the middle band above lookup 0 asked the router for 156 % of its tracks at 0.60, and nets that the
-# ECO repaired there went a millimetre round it and came back over the slew limit
-export PLACE_DENSITY := 0.55
+export PLACE_DENSITY := 0.60
 export GPL_TIMING_DRIVEN := 1
 export GPL_ROUTABILITY_DRIVEN := 1
 export MAX_FANOUT := 24
