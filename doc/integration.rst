@@ -10,7 +10,7 @@ Pass-through pins
 -----------------
 
 The 73 pass-through bits leave the east edge at the same height at which they enter the west edge,
-on met3 at a 1.36 um pitch, so the top can route each bit straight across its neighbours. From north
+on met3 at a 2.04 um pitch, so the top can route each bit straight across its neighbours. From north
 to south the order is:
 
 .. list-table::
