@@ -218,17 +218,8 @@ def main():
         orient = best_orientation(lookup, UNTURNED, origin, {0: handler, 1: engine})
         placements.append((lookups[lookup_index], LOOKUP, *origin(orient), orient))
 
-    # each codec's logic keeps to the band under its FIFO, west of lookup 0 or east of lookup 1
-    south_floor = round(south_band_top - halo, 3)
-    codec_regions = [(core_x0, core_y0, round(south_x[1] - halo, 3), south_floor),
-                     (round(south_x[2] + lookup.width + halo, 3), core_y0, round(core_x1, 4), south_floor)]
-
     with open(args.tcl, "w") as out:
         out.write(f"set die_area {{0 0 {die_width} {die_height}}}\n")
-        out.write("set codec_regions {\n")
-        for index, box in enumerate(codec_regions):
-            out.write(f"  {{{index} {' '.join(str(v) for v in box)}}}\n")
-        out.write("}\n")
         out.write(f"set core_area {{{core_x0} {core_y0} {round(core_x1, 4)} {core_y1}}}\n")
         out.write("set macros {\n")
         for name, _, x, y, orient in placements:

@@ -178,8 +178,7 @@ $(LAYOUT_DIR)/2_scan.odb: $(LAYOUT_DIR)/scan.stamp
 	$(PNR) flow/scan_swap.tcl > $(LAYOUT_DIR)/2_scan.log 2>&1 || { tail -40 $(LAYOUT_DIR)/2_scan.log; exit 1; }
 
 $(LAYOUT_DIR)/global_place.stamp: $(LAYOUT_DIR)/2_scan.odb FORCE
-	$(call layout_stamp,$(LAYOUT_DIR)/2_scan.odb $(LAYOUT_DIR)/floorplan_geometry.tcl flow/setup.tcl \
-	  flow/global_place.tcl,$(PLACE_SETTINGS))
+	$(call layout_stamp,$(LAYOUT_DIR)/2_scan.odb flow/setup.tcl flow/global_place.tcl,$(PLACE_SETTINGS))
 
 $(LAYOUT_DIR)/3_global_place.odb: $(LAYOUT_DIR)/global_place.stamp
 	$(PNR) flow/global_place.tcl > $(LAYOUT_DIR)/3_global_place.log 2>&1 || { tail -40 $(LAYOUT_DIR)/3_global_place.log; exit 1; }
