@@ -37,15 +37,18 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 # figures, so its setup figure is the largest of the mode (1.0 ns), which costs nothing against the
 # SRAM input pins' 4 ns of setup slack at ss. Sign-off names the corner; the layout, which times
 # all corners at once, takes the largest margin.
-set sram_hold_margins {ss_100C_1v60 0.05 tt_025C_1v80 0.0 ff_n40C_1v95 0.07}
-if {[info exists ::env(SIGNOFF_CORNER)] && [dict exists $sram_hold_margins $::env(SIGNOFF_CORNER)]} {
-  set sram_hold_margin [dict get $sram_hold_margins $::env(SIGNOFF_CORNER)]
-} else {
-  set sram_hold_margin [tcl::mathfunc::max {*}[dict values $sram_hold_margins]]
+# The margin is a hold figure of the built trees, so synthesis and placement do without it.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set sram_hold_margins {ss_100C_1v60 0.05 tt_025C_1v80 0.0 ff_n40C_1v95 0.07}
+  if {[info exists ::env(SIGNOFF_CORNER)] && [dict exists $sram_hold_margins $::env(SIGNOFF_CORNER)]} {
+    set sram_hold_margin [dict get $sram_hold_margins $::env(SIGNOFF_CORNER)]
+  } else {
+    set sram_hold_margin [tcl::mathfunc::max {*}[dict values $sram_hold_margins]]
+  }
+  set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] -filter "name =~ clk*"]
+  set_clock_uncertainty -setup 1.0 $sram_clock_pins
+  set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] $sram_clock_pins
 }
-set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] -filter "name =~ clk*"]
-set_clock_uncertainty -setup 1.0 $sram_clock_pins
-set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] $sram_clock_pins
 
 # slew limit
 # the macros' address and mask pins carry a 0.04 ns limit that no cell meets, so the run-time views drop it
