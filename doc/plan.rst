@@ -817,9 +817,9 @@ The core is sized from the synthesized cell area. At ``BUFFER_COUNT`` = 128 the 
 taps add 21 %, the growth measured from the scan netlist to the routed database of run r05, which
 gives 0.453 mm2. The macros with their 10 um keep-outs take 2.089 mm2. At 45 % utilization the
 cells need 1.008 mm2 of free rows. The south tier sets the width: two FIFOs, two lookups and five
-channels of at least 60 um need 2170.2 um, so the core is 2172.1 x 1428.0 um (3.102 mm2, 1.52:1).
-The die margin is 10 um north and south, where the routes to the AHB and ring pins pass over the
-banks, and 5 um west and east, so the die is 2182.24 x 1449.76 um (3.164 mm2), inside the outline
+channels of at least 60 um need 2170.2 um, so the core is 2172.1 x 1425.3 um (3.096 mm2, 1.52:1).
+With 10 um die margins, which hold the pins, the ends of the supply straps and the routes to the
+AHB and ring pins over the banks, the die is 2192.36 x 1447.04 um (3.172 mm2), inside the outline
 frozen with the RTL. The message
 RAM banks sit against the north core edge, inside their keep-outs, so no rows lie above them;
 cells placed in such a strip had to reach the middle band past the corners of the centre column,
@@ -827,7 +827,7 @@ which overflowed the global route at 45 %. The few north-edge pins of the banks 
 through the keep-out. Each macro's top edge lies 0.8 um above a multiple of 6.9 um, which keeps
 the router's access to the SRAM pins clean. Of the height left over after the two tiers, most
 goes to the band between them (176 um), where the handler, the status vectors and the
-pass-through lie, and the rest to the band along the south edge (112 um). Each load of a tie cell
+pass-through lie, and the rest to the band along the south edge (113 um). Each load of a tie cell
 gets its own tie beside it.
 
 The clock muxes are placed within 30 um of their clock pins: clk_sys and clk_ring at the north
@@ -895,4 +895,4 @@ is 0.4544 mm2. At 45 % utilization the cells need 1.0098 mm2 of free core; with 
 their keep-outs (2.0885 mm2) the core is 3.098 mm2, and with the core margins the die is at most
 3.175 mm2 (2176.0 x 1459.0 um at 3:2). The layout is sized to it from the measured growth (see
 Floorplan); since the south tier fixes the width at 2172.1 um, the core is lower than 3:2 and the
-die is 3.164 mm2.
+die is 3.172 mm2.

@@ -26,11 +26,10 @@ export SDC_FILE := constraints/frcc_func.sdc
 # floorplan
 export CORE_UTILIZATION := 45
 export CORE_ASPECT_RATIO := 0.667
-# die margins west and east, then south and north; they hold the pins and the ends of the supply
-# straps. The north margin carries the routes to the AHB and ring pins over the banks, which went a
-# millimetre round at 5 um, while at 10 um all round a netlist 0.1 % larger added a row and took the
-# die past the outline frozen with the RTL (3.178 against 3.175 mm2)
-export CORE_MARGIN := 5 10
+# die margins west and east, then south and north; they hold the pins, the ends of the supply straps
+# and, in the north, the routes to the AHB and ring pins over the banks, which went a millimetre
+# round at 5 um (r11b)
+export CORE_MARGIN := 10 10
 # what the trees, repair, hold buffers and taps add to the scan netlist's area on the way to the
 # routed database: 21 % measured on run r05 (0.4544 mm2 routed), so that 45 % of the free core is
 # the routed utilization and the outline is the one frozen with the RTL
