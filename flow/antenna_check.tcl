@@ -4,7 +4,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
 read_def $::env(ANTENNA_DEF)
-set report $::env(LAYOUT_DIR)/reports/antenna_check.rpt
+set report $::env(ANTENNA_REPORT)
 check_antennas -report_file $report
 
 # each violated pin, as net, instance and pin
@@ -27,7 +27,7 @@ foreach line $lines {
     set pin ""
   }
 }
-set out [open $::env(LAYOUT_DIR)/antenna_pins.txt w]
+set out [open $::env(ANTENNA_PINS) w]
 foreach item [lsort -unique $violated] {
   puts $out $item
 }

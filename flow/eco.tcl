@@ -2,7 +2,8 @@ set ::all_corners 1
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/scenes.tcl
 source $::env(FLOW_DIR)/pin_contacts.tcl
-read_db $::env(LAYOUT_DIR)/8_detailed_route.odb
+read_db $::env(LAYOUT_DIR)/$::env(ECO_INPUT).odb
+set eco_name [regsub {^[0-9]+_} $::env(ECO_OUTPUT) {}]
 
 # a tie cell or an and2_0 abutting some cells breaks the nitride poly cut spacing rule (npc.2); the
 # and2_0 is padded here alone, so that only its few neighbours move and the trees stay as built
@@ -20,7 +21,7 @@ proc cell_state {block} {
 }
 
 # pins that the open checker finds over their antenna ratio, which the router's own check passes
-set file [open $::env(LAYOUT_DIR)/antenna_pins.txt]
+set file [open $::env(ECO_ANTENNA_PINS)]
 set pins {}
 foreach line [split [read $file] "\n"] {
   if {[string trim $line] ne ""} {
@@ -76,7 +77,7 @@ proc slew_violators {limit} {
 
 set margin_limit [expr {$::env(MAX_TRANSITION) * (100.0 - $::env(ECO_SLEW_MARGIN)) / 100.0}]
 set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]
-set summary [open $reports/eco.txt w]
+set summary [open $reports/$::env(ECO_OUTPUT).txt w]
 set violations 0
 set slew_index 0
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
@@ -85,7 +86,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
   # slew on the wires as routed; only the nets of pins within the margin of their limit may change,
   # so that the rest of the routed design stays as it is
-  extract_slow $reports/eco_slow_$round.spef
+  extract_slow $reports/$::env(ECO_OUTPUT)_slow_$round.spef
   set eco_nets {}
   foreach pin_name [slew_violators $margin_limit] {
     set net [get_nets -of_objects [get_pins $pin_name]]
@@ -118,7 +119,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     set x [ord::dbu_to_microns [expr {($load_x + $driver_x) / 2}]]
     set y [ord::dbu_to_microns [expr {($load_y + $driver_y) / 2}]]
     insert_buffer -buffer_cell $::env(ECO_BUFFER_CELL) -load_pins [list $pin_name] -location [list $x $y] \
-      -buffer_name eco_slew_$slew_index -net_name eco_slew_net_$slew_index
+      -buffer_name ${eco_name}_slew_$slew_index -net_name ${eco_name}_slew_net_$slew_index
     incr slew_index
     incr halfway
   }
@@ -134,7 +135,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         error "eco: no net $net_name or pin $inst_name/$pin_name"
       }
       set box [[$inst findITerm $pin_name] getBBox]
-      set diode [odb::dbInst_create $block $diode_master "antenna_eco_$diodes"]
+      set diode [odb::dbInst_create $block $diode_master "${eco_name}_diode_$diodes"]
       $diode setLocation [$box xMin] [$box yMin]
       $diode setPlacementStatus PLACED
       [$diode findITerm DIODE] connect $net
@@ -173,9 +174,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   if {[dict size $touched] > 0} {
     set blockages [block_unlisted_contacts]
     detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-      -output_drc $reports/eco_drc_$round.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
+      -output_drc $reports/$::env(ECO_OUTPUT)_drc_$round.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
     release_unlisted_contacts $blockages
-    set drc_file [open $reports/eco_drc_$round.rpt]
+    set drc_file [open $reports/$::env(ECO_OUTPUT)_drc_$round.rpt]
     set round_violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
     close $drc_file
   }
@@ -189,7 +190,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 }
 
 # the routes as they stand after the last round
-extract_slow $reports/eco_slow_final.spef
+extract_slow $reports/$::env(ECO_OUTPUT)_slow_final.spef
 set left [slew_violators $::env(MAX_TRANSITION)]
 puts $summary "pins over the slew limit after the rounds [llength $left] $left"
 close $summary
@@ -197,4 +198,4 @@ if {$violations > 0} {
   error "eco: $violations router violations"
 }
 
-write_stage 8_eco
+write_stage $::env(ECO_OUTPUT)

@@ -1,7 +1,7 @@
 set ::all_corners 1
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/scenes.tcl
-read_db $::env(LAYOUT_DIR)/8_eco.odb
+read_db $::env(LAYOUT_DIR)/8_eco_antenna.odb
 read_modes {func shift} 1
 set reports $::env(LAYOUT_DIR)/reports
 file mkdir $reports

@@ -230,19 +230,38 @@ $(LAYOUT_DIR)/8_detailed_route.odb: $(LAYOUT_DIR)/detailed_route.stamp
 # pin that it finds over its antenna ratio, since the router's own check passed a met4 side-area
 # violation at an SRAM pin; then slew and load are repaired on the extracted wires
 $(LAYOUT_DIR)/antenna_pins.txt: $(LAYOUT_DIR)/8_detailed_route.odb flow/antenna_check.tcl
-	ANTENNA_DEF=$(LAYOUT_DIR)/8_detailed_route.def $(OPENROAD) -no_init -exit flow/antenna_check.tcl \
-	  > $(LAYOUT_DIR)/antenna_check.log 2>&1 || { tail -20 $(LAYOUT_DIR)/antenna_check.log; exit 1; }
+	ANTENNA_DEF=$(LAYOUT_DIR)/8_detailed_route.def ANTENNA_PINS=$@ ANTENNA_REPORT=$(LAYOUT_DIR)/reports/antenna_check.rpt \
+	  $(OPENROAD) -no_init -exit flow/antenna_check.tcl > $(LAYOUT_DIR)/antenna_check.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/antenna_check.log; exit 1; }
+
+ECO_SETTINGS = $(SCENE_SETTINGS) $(DETAILED_ROUTE_SETTINGS) MODE_PORTS INCREMENTAL_ROUTE_ITERATIONS DIODE_CELL \
+  ECO_EXTRACTION_RULES ECO_CUT_LEF ECO_SLEW_MARGIN ECO_ROUNDS MAX_WIRE_LENGTH MAX_TRANSITION ECO_BUFFER_CELL CAP_MARGIN
+ECO_INPUTS = $(SCENE_VIEWS) $(ECO_EXTRACTION_RULES) $(ECO_CUT_LEF) flow/setup.tcl flow/scenes.tcl flow/pin_contacts.tcl \
+  flow/eco.tcl
 
 $(LAYOUT_DIR)/eco.stamp: $(LAYOUT_DIR)/antenna_pins.txt FORCE
-	$(call layout_stamp,$(LAYOUT_DIR)/8_detailed_route.odb $(LAYOUT_DIR)/antenna_pins.txt $(SCENE_VIEWS) \
-	  $(ECO_EXTRACTION_RULES) $(ECO_CUT_LEF) flow/setup.tcl flow/scenes.tcl flow/pin_contacts.tcl flow/eco.tcl,$(SCENE_SETTINGS) \
-	  $(DETAILED_ROUTE_SETTINGS) MODE_PORTS INCREMENTAL_ROUTE_ITERATIONS DIODE_CELL ECO_EXTRACTION_RULES ECO_CUT_LEF ECO_SLEW_MARGIN ECO_ROUNDS MAX_WIRE_LENGTH MAX_TRANSITION ECO_BUFFER_CELL CAP_MARGIN)
+	$(call layout_stamp,$(LAYOUT_DIR)/8_detailed_route.odb $(LAYOUT_DIR)/antenna_pins.txt $(ECO_INPUTS),$(ECO_SETTINGS))
 
 $(LAYOUT_DIR)/8_eco.odb: $(LAYOUT_DIR)/eco.stamp
-	$(PNR) flow/eco.tcl > $(LAYOUT_DIR)/8_eco.log 2>&1 || { tail -40 $(LAYOUT_DIR)/8_eco.log; exit 1; }
+	ECO_INPUT=8_detailed_route ECO_OUTPUT=8_eco ECO_ANTENNA_PINS=$(LAYOUT_DIR)/antenna_pins.txt \
+	  $(PNR) flow/eco.tcl > $(LAYOUT_DIR)/8_eco.log 2>&1 || { tail -40 $(LAYOUT_DIR)/8_eco.log; exit 1; }
 
-$(LAYOUT_DIR)/final.stamp: $(LAYOUT_DIR)/8_eco.odb FORCE
-	$(call layout_stamp,$(LAYOUT_DIR)/8_eco.odb $(SCENE_VIEWS) $(EXTRACTION_RULES) flow/setup.tcl \
+# the ECO's reroutes can break the antenna rule anew, so the checker reads its result and a second
+# pass puts diodes where it finds any
+$(LAYOUT_DIR)/antenna_pins_eco.txt: $(LAYOUT_DIR)/8_eco.odb flow/antenna_check.tcl
+	ANTENNA_DEF=$(LAYOUT_DIR)/8_eco.def ANTENNA_PINS=$@ ANTENNA_REPORT=$(LAYOUT_DIR)/reports/antenna_check_eco.rpt \
+	  $(OPENROAD) -no_init -exit flow/antenna_check.tcl > $(LAYOUT_DIR)/antenna_check_eco.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/antenna_check_eco.log; exit 1; }
+
+$(LAYOUT_DIR)/eco_antenna.stamp: $(LAYOUT_DIR)/antenna_pins_eco.txt FORCE
+	$(call layout_stamp,$(LAYOUT_DIR)/8_eco.odb $(LAYOUT_DIR)/antenna_pins_eco.txt $(ECO_INPUTS),$(ECO_SETTINGS))
+
+$(LAYOUT_DIR)/8_eco_antenna.odb: $(LAYOUT_DIR)/eco_antenna.stamp
+	ECO_INPUT=8_eco ECO_OUTPUT=8_eco_antenna ECO_ANTENNA_PINS=$(LAYOUT_DIR)/antenna_pins_eco.txt \
+	  $(PNR) flow/eco.tcl > $(LAYOUT_DIR)/8_eco_antenna.log 2>&1 || { tail -40 $(LAYOUT_DIR)/8_eco_antenna.log; exit 1; }
+
+$(LAYOUT_DIR)/final.stamp: $(LAYOUT_DIR)/8_eco_antenna.odb FORCE
+	$(call layout_stamp,$(LAYOUT_DIR)/8_eco_antenna.odb $(SCENE_VIEWS) $(EXTRACTION_RULES) flow/setup.tcl \
 	  flow/scenes.tcl flow/final.tcl,$(SCENE_SETTINGS) $(FINAL_SETTINGS))
 
 $(LAYOUT_DIR)/9_final.odb: $(LAYOUT_DIR)/final.stamp
