@@ -72,3 +72,39 @@ commands and what followed from it.
      - 0
      - 2 (ct.1_b, listed)
      - 0.438
+   * - `r07 <r07-frozen-outline.rst>`_
+     - 7f80960 with the outline and the SRAM margin
+     - detailed route, ECO stopped
+     - tree stage only
+     -
+     -
+     - 0
+     - not run
+     - 0.447
+   * - `r08 <r08-partial-signoffs.rst>`_
+     - dee4c1d and the layout before it
+     - GDS, timing and layout checks
+     - +0.407
+     - 0.00
+     - +0.107 (ff)
+     - 0
+     - clean (r08b)
+     - 0.447
+   * - `r09 <r09-whole-signoff.rst>`_
+     - 6777397
+     - GDS, whole sign-off (FAIL)
+     - +1.026
+     - 0.00
+     - -0.092 (shift, ss)
+     - 0
+     - clean
+     - 0.444
+   * - `r10, r11 <r09-whole-signoff.rst>`_
+     - fd8a884 to aa00f47
+     - GDS, timing and layout checks
+     - +0.277 (r11f)
+     - 0.00
+     - +0.035 (shift, ff)
+     - 0 (2 and 2,845 on two trials)
+     - not run
+     - 0.447

@@ -117,3 +117,46 @@ y = 65 um). The global route had asked for up to 156 % of the tracks near (910, 
 lookup 0, against 140 % on r09. Routing the ECO's nets again with the global route stage's few
 rounds against overflow gave the same database. The placement density then went from 0.60 to
 0.55 (r11).
+
+r11b to r11f
+------------
+
+Five more layouts followed, each judged at the global route or by the timing and electrical
+checks of the sign-off. The clk_smp figures are the tree stage's (placement estimates, ss, last
+register) unless marked as the own clock report, which reads the sign-off's parasitics with the
+5 % derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - r11b
+     - density 0.55 (5 um margins)
+     - the ECO left 9 pins over the slew limit; the nets to the north-edge pins ran up to 2.1 mm
+       round the strip above the banks
+   * - r11c
+     - 10 um north and south, 5 um west and east, density 0.60
+     - all sign-off timing, electrical and clock checks pass; own clock report clk_smp 3.614 ns,
+       clk_sys 2.944 ns: codec B's registers lay from x = 459 to 1154 um and codec A's up the west
+       edge, and the clk_smp tree had ten levels
+   * - r11d
+     - codec registers held to the band under their FIFO during global placement
+     - the global route overflowed by 2,845 under FIFO A (370 % of the tracks)
+   * - r11e
+     - the SRAM margin only once the trees are built, so synthesis gives the 30,248 cells of r08
+     - clk_smp 3.321 ns at the tree stage, and the global route overflowed by 2
+   * - r11f
+     - 10 um margins all round, the floorplan of r08b
+     - clk_smp 2.846 ns at the tree stage; the sign-off's antenna check failed one net that the
+       ECO had rerouted (lookup 1 addr1[8], ratio 1,333)
+
+A trial of the tree stage alone on the placement of r11f with a skew bound of 0.4 ns gave
+clk_smp 2.691 ns there, but 3.231 ns on the global routes, so the bound stayed at 0.2 ns. After
+r11f the checker reads the ECO's result again and a second pass puts in the diodes it asks for;
+that layout is the one of r12. Its own clock report gives clk_smp 3.297 ns and clk_sys 3.527 ns
+at the last register at ss, and the own utilization script 45.8 %. These three stay open in
+``signoff/pending``: the insertion delay has had five changes aimed at it (the mux drive, the
+gate copies, the gate splits, the codec regions and the skew bound), and the utilization target
+conflicts with the frozen die at the 10 um margins that the north-edge routes need.
