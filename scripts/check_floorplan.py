@@ -246,10 +246,16 @@ def check_chains(report, design, masters, settings, table):
     for index in range(count):
         out_net = netlist.pin_net.get(("PIN", f"scan_out[{index}]"))
         gate = netlist.driver.get(out_net, ("", ""))[0]
+        # the repairs may buffer the long net from the gate to the port
+        while gate in design.components and REPEATER.match(design.components[gate].master):
+            gate = netlist.driver.get(netlist.pin_net.get((gate, "A")), ("", ""))[0]
         if not gate or family(design.components[gate].master) != family(gate_cell):
             faults.append(f"scan_out[{index}] is not driven by {gate_cell}")
             continue
-        if netlist.pin_net.get((gate, "B")) != netlist.pin_net.get(("PIN", "scan_mode")):
+        select, select_pin = netlist.driver.get(netlist.pin_net.get((gate, "B")), ("", ""))
+        while select in design.components and REPEATER.match(design.components[select].master):
+            select, select_pin = netlist.driver.get(netlist.pin_net.get((select, "A")), ("", ""))
+        if (select, select_pin) != ("PIN", "scan_mode"):
             faults.append(f"scan_out[{index}] is not gated by scan_mode")
         chain, lockups, net = [], [], netlist.pin_net.get((gate, "A"))
         while True:
