@@ -32,11 +32,12 @@ Clocks
 ------
 
 The functional clocks enter at their pins (``clk_sys`` and ``clk_ring`` north, ``clk_smp``
-south, under lookup 0) into clock muxes placed at those pins. The neighbours' trees must be matched to the block's
-insertion delay, so that the pass-through and AHB budgets hold at the top. The table gives the
-arrival at the block's registers and SRAM clock pins, from the clock port, as late arrivals with the
-SDC's 5 % derate on the sign-off's extracted parasitics of run r05 (``make check-clocks``).
-Figures that include the SRAM clock pins rest on the SRAMs' typical-only views and are estimates.
+south, under lookup 0) into clock muxes placed at those pins. The neighbours' trees must be matched
+to the block's insertion delay, so that the pass-through and AHB budgets hold at the top. The table
+gives the arrival at the block's registers and SRAM clock pins, from the clock port, as late
+arrivals with the SDC's 5 % derate on the sign-off's extracted parasitics of run r12
+(``make check-clocks``). Figures that include the SRAM clock pins rest on the SRAMs' typical-only
+views and are estimates.
 
 .. list-table:: Insertion delay in ns (first, mean, last arrival)
    :header-rows: 1
@@ -46,17 +47,48 @@ Figures that include the SRAM clock pins rest on the SRAMs' typical-only views a
      - tt_025C_1v80
      - ff_n40C_1v95
    * - clk_sys
-     - 2.666, 2.812, 3.011
-     - 1.456, 1.534, 1.631
-     - 0.958, 1.017, 1.083
+     - 2.949, 3.246, 3.527
+     - 1.623, 1.781, 1.919
+     - 1.069, 1.173, 1.247
    * - clk_smp
-     - 2.715, 2.840, 3.011
-     - 1.498, 1.570, 1.665
-     - 0.984, 1.042, 1.094
+     - 3.002, 3.125, 3.297
+     - 1.678, 1.747, 1.826
+     - 1.100, 1.160, 1.192
    * - clk_ring
-     - 2.164, 2.215, 2.302
-     - 1.159, 1.198, 1.259
-     - 0.758, 0.778, 0.812
+     - 2.162, 2.191, 2.235
+     - 1.177, 1.202, 1.235
+     - 0.783, 0.799, 0.817
+
+The port budgets count from the mean arrival at the block's registers, which the Liberty views
+carry. A neighbour whose clock reaches its registers later than that mean takes the time from the
+block's input setup and output hold slack, and one whose clock is earlier from the input hold and
+output setup slack. The table gives the mismatch that each interface tolerates, from the sign-off's
+port-path slacks of run r12 (``scripts/port_mismatch.py``). The fast corner binds: the top's trees
+must match the block's mean arrival to within the ff column.
+
+.. list-table:: Tolerated mismatch of the neighbour's clock in ns (later, earlier)
+   :header-rows: 1
+
+   * - interface
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - pass-through (clk_sys)
+     - 1.124, 1.849
+     - 0.435, 1.173
+     - 0.159, 0.869
+   * - AHB-Lite and interrupts (clk_sys)
+     - 1.258, 1.502
+     - 0.569, 0.745
+     - 0.336, 0.446
+   * - configuration ring (clk_ring)
+     - 1.817, 1.283
+     - 0.914, 0.671
+     - 0.568, 0.420
+   * - FlexRay transmitters (clk_smp)
+     - 1.386, 4.287
+     - 0.699, 5.608
+     - 0.449, 6.129
 
 Resets and test
 ---------------
@@ -75,4 +107,10 @@ Supplies
 The block's supplies are ``VDD`` and ``VSS``, with pins on met5 at both ends of every met5 strap,
 where the top's grid joins it. The block routes signals on met1 to met4 and blocks all layers over
 its area in the abstract. The static drop inside the block counts against the top's budget, since
-the drops of the two levels add.
+the drops of the two levels add: fed at those pins, the block drops 0.153 % (2.7 mV) of the supply (sign-off
+of run r12, an estimate because the SRAM power rests on their typical views), which leaves the top
+the rest of the 3 % per rail.
+
+Scan chains enter and leave on the south edge. In shift mode clk_scan reaches the three trees
+through clock delay cells on the early muxes' test inputs, and the mean arrival at the registers
+is 5.524 ns at ss (sign-off of run r12); the tester's timing counts from it.

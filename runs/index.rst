@@ -108,3 +108,12 @@ commands and what followed from it.
      - 0 (2 and 2,845 on two trials)
      - not run
      - 0.447
+   * - `r12 <r12-closing-signoff.rst>`_
+     - 1207652
+     - clean checkout to GDS, whole sign-off (PASS)
+     - +0.277
+     - 0.00
+     - +0.035 (shift, ff)
+     - 0
+     - clean
+     - 0.447
