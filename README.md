@@ -72,7 +72,8 @@ mutants survive and are argued equivalent in the review table.
 
 ## Release 1.0
 
-Release 1.0 is commit @RELEASE@. Its exit criteria and their evidence:
+Release 1.0 is the layout of run r12 (commit 1207652) with the documents of the commit that carries
+this section, tagged `release-1.0`. Its exit criteria and their evidence:
 
 | criterion | evidence |
 |---|---|
@@ -80,7 +81,7 @@ Release 1.0 is commit @RELEASE@. Its exit criteria and their evidence:
 | the pass-through takes exactly two cycles | the testbench's assertion on every transfer of every run (bench check of r12) |
 | every figure that rests on SRAM timing marked as an estimate | this README, the specification's SRAM hold margin section, the integration notes and the run records |
 | `make signoff` from a clean checkout | run r12: SIGNOFF PASS, 29 passed; own checks miss the three pending rows |
-| `signoff run signoff/frcc.toml --release` on that build | @RELEASE_VERDICT@ |
+| `signoff run signoff/frcc.toml --release` on that build | SIGNOFF PASS, 29 passed; not applicable: lock (no shared lock beside the clone), frozen, rebuilt, levels, faults |
 
 The block is not signed off while the three rows of `signoff/pending` stand.
 
