@@ -144,4 +144,12 @@ The answers to the known risks, from these figures:
   buffers (931) serve functional crossings between trees that shift mode times on clk_scan; in
   func those paths are false for hold, which is why 275 buffers lie on no timed path there.
 
-Not run on this layout: the release bars (see the README's release section).
+``signoff run signoff/frcc.toml --release`` on the same build (in the clean clone, 53 minutes on a
+shared machine)::
+
+   PASS  drc          3 of 3 items passed, 1780 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS frcc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The lock check is not applicable in a clone without the shared lock folder beside it; in the
+project's own tree it compares the copies.
