@@ -144,7 +144,7 @@ The answers to the known risks, from these figures:
   buffers (931) serve functional crossings between trees that shift mode times on clk_scan; in
   func those paths are false for hold, which is why 275 buffers lie on no timed path there.
 
-``signoff run signoff/frcc.toml --release`` on the same build (in the clean clone, 53 minutes on a
+``signoff run signoff/frcc.toml --release`` on the same build (in the clean clone, 30 minutes on a
 shared machine)::
 
    PASS  drc          3 of 3 items passed, 1780 s
