@@ -50,8 +50,8 @@ equivalence, the RTL comparison, structure and crossings; setup, hold, recovery,
 width in both modes at every corner, with the SRAM hold margin; clocks, slew, load and fanout;
 placement, routing, antennas, the supply grid, power and IR drop; DRC and LVS; the frozen outline
 and the throughput goals. The own checks that pass on the final layout: scan shift through all
-eight chains, four-state reset, hold-buffer area, hold closure by endpoint class, the floorplan
-check and the hand-off check.
+eight chains, four-state reset, hold-buffer area, hold closure by endpoint class and the hand-off
+check; the floorplan check passes on the placed design.
 
 Open, each in `signoff/pending` with its best figure and cause:
 
@@ -87,7 +87,8 @@ The block is not signed off while the three rows of `signoff/pending` stand.
 
 ## Using the repository
 
-The test command is `make ci` (`.ci/run` installs what it needs and calls it). It runs the
+The test command is `make ci` (`.ci/run` installs what it needs and calls it; 1,536 s from a clean
+clone with an empty HOME at commit 63214f8, on a machine shared with a sign-off run). It runs the
 sign-off's lock, design, bench, coverage and mutant checks, the flow through placement,
 equivalence of the placed netlist with the RTL, the early sign-off on the placed design, the
 floorplan check, the scan shift simulation and the four-state reset simulation.
