@@ -4,6 +4,10 @@ SYNTH := gatesyn
 SYNTH_RUN := $(SYNTH) tools/synth.tcl $(THREADS)
 
 PNR := laypnr -threads $(THREADS) -no_init -no_splash -exit
+# the layout tool's option for the slew that a clock tree aims at on register clock pins (the third field of each CTS_CANDIDATES entry)
+export CTS_SLEW_OPTION := -max_slew
+# how the layout tool switches between its own wire estimates and the platform's (flow/clock_tree.tcl)
+export ESTIMATE_HOOK := tools/estimates.tcl
 export PLACEMENT_REPORTS := tools/placement_reports.tcl
 
 SIM := poppy
