@@ -8,7 +8,11 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 read_modes func 0
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set reports $::env(LAYOUT_DIR)/reports
+# each candidate of the tree is built in a session of its own and written to a folder of its own; the
+# layout flow keeps the one that the open timer finds earliest
+lassign [split $::env(TREE_CANDIDATE) :] cluster_size cluster_diameter sink_slew
+set tree_dir $::env(LAYOUT_DIR)/trees/[string map {: _} $::env(TREE_CANDIDATE)]
+set reports $tree_dir/reports
 file mkdir $reports
 estimate_wires
 
@@ -37,7 +41,28 @@ detailed_placement
 estimate_wires
 
 # one tree per domain from its clock mux, the macro clock pins among the register sinks
-clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -buf_list $::env(CTS_BUFFERS)
+# leaf clusters by count and span; the tree's slew aim at the register pins goes through the option that the
+# tools' settings name, where the tree builder has one
+set tree_options [list -max_skew $::env(CTS_MAX_SKEW) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter]
+if {$::env(CTS_SLEW_OPTION) ne ""} {
+  lappend tree_options $::env(CTS_SLEW_OPTION) $sink_slew
+}
+clock_tree_synthesis {*}$tree_options
+
+# the cells on the clock paths of the latest registers are made stronger, judged on estimates that time
+# wires by the platform's values, as the sign-off's extraction does within 0.13 ns; the tool's settings
+# name the hook that switches estimates, and without one the tool's own estimates serve
+if {$::env(ESTIMATE_HOOK) ne ""} {
+  source $::env(ESTIMATE_HOOK)
+} else {
+  proc use_platform_estimates {} {}
+  proc use_tool_estimates {} {}
+}
+use_platform_estimates
+estimate_wires
+strengthen_latest_branches $::env(CTS_STRENGTHEN_CLOCKS) $::env(CTS_STRENGTHEN_ROUNDS) estimate_wires
+use_tool_estimates
 
 # port budgets count from the built trees, so both modes are read with the tree in place
 read_modes shift 1
@@ -56,7 +81,7 @@ refresh_port_budgets
 # setup at the slow corner, then hold in every scene
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 # the tree before hold repair, for the count of hold misses by endpoint class
-write_db $::env(LAYOUT_DIR)/6_clock_tree_unrepaired.odb
+write_db $tree_dir/6_clock_tree_unrepaired.odb
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement
 check_placement -verbose
@@ -74,4 +99,5 @@ report_checks -path_delay max -group_path_count 20 -format end -digits 3 > $repo
 report_cell_usage > $reports/clock_tree_cells.rpt
 
 global_connect
-write_stage 6_clock_tree
+write_db $tree_dir/6_clock_tree.odb
+write_def $tree_dir/6_clock_tree.def

@@ -83,6 +83,22 @@ export PORT_BUFFER_CELL := sky130_fd_sc_hd__buf_4
 # clock tree and hold
 # the routes add about 0.3 ns to the skew that the tree is built with, against the 0.6 ns limit
 export CTS_MAX_SKEW := 0.2
+# the tree builder's result moves by tenths of a nanosecond with its leaf clusters and its slew aim, and
+# with the placement (r13), so the tree stage builds one tree for each candidate (leaf registers, their
+# span in um, and the slew aimed at on register clock pins at the slow corner in ns), each in a session of
+# its own, and keeps the one that the open timer finds earliest against the aims of the clocking budget,
+# within the slew and skew limits. Trees built to 0.16 and 0.215 ns reached 0.11 and 0.156 ns at the
+# typical corner after routing (r12, r13), against the sign-off's 0.15 ns; the open timer's estimate of
+# the tree of r13 was 0.144 ns there, so a candidate must stay under 0.135 ns.
+export CTS_CANDIDATES := 40:200:0.20 48:200:0.20 56:200:0.20 32:150:0.20
+export CTS_CANDIDATE_THREADS := 3
+export CTS_CANDIDATE_JOBS := 4
+export CTS_AIMS := clk_sys 3.35 clk_smp 2.85
+export CTS_TYPICAL_SLEW_LIMIT := 0.135
+export CTS_SKEW_LIMIT := 0.55
+# the clocks whose latest branches get stronger cells after the tree is built, and the most rounds
+export CTS_STRENGTHEN_CLOCKS := clk_smp clk_sys
+export CTS_STRENGTHEN_ROUNDS := 12
 # an inverter is one stage where a buffer is two, so the inverters shorten every level of the trees;
 # with buffers alone clk_smp arrived about 0.6 ns later at the slow corner
 export CTS_BUFFERS := sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16 \
@@ -103,8 +119,9 @@ export MIN_CLOCK_ROUTING_LAYER := met3
 export ROUTING_LAYER_ADJUSTMENTS := met1 0.0 met2 0.0 met3 0.0 met4 0.0
 export INCREMENTAL_ROUTE_ITERATIONS := 2
 # the sign-off extraction gives about a tenth more wire capacitance than the estimates of the routes,
-# so slew is repaired with more in hand than during placement
-export ROUTE_SLEW_MARGIN := 35
+# so slew is repaired with more in hand than during placement; 35 % put in 957 buffers on r12's routes,
+# 25 % 495 on r13's, whose extracted slew the ECO and the sign-off passed
+export ROUTE_SLEW_MARGIN := 25
 export SLEW_REPAIR_ROUNDS := 3
 export DIODE_CELL := sky130_fd_sc_hd__diode_2
 export ANTENNA_RATIO_MARGIN := 30
@@ -137,7 +154,8 @@ STITCH_SETTINGS := SCAN_CHAINS SCAN_LOCKUP_CELL SCAN_OUT_GATE_CELL SCAN_SYNC_FIR
 REPAIR_SETTINGS := MAX_FANOUT SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT MIN_ROUTING_LAYER \
   MAX_ROUTING_LAYER DONT_USE_CELLS TAP_CELL_NAME ENDCAP_CELL_NAME CLOCK_PORTS CLOCK_MUX_CELL TIE_CELL TIE_SEPARATION MAX_WIRE_LENGTH
 SCENE_SETTINGS := CORNERS CELL_LIB_DIR MACRO_LIB_FILES MODE_SDC_FILES
-CLOCK_TREE_SETTINGS := CLOCK_PORTS MODE_PORTS PORT_BUFFER_CELL CTS_MAX_SKEW CTS_BUFFERS SCAN_TREE_DELAY_CELL \
+CLOCK_TREE_SETTINGS := CLOCK_PORTS MODE_PORTS PORT_BUFFER_CELL CTS_MAX_SKEW CTS_CANDIDATES CTS_CANDIDATE_THREADS CTS_CANDIDATE_JOBS \
+  CTS_AIMS CTS_TYPICAL_SLEW_LIMIT CTS_SKEW_LIMIT CTS_STRENGTHEN_CLOCKS CTS_STRENGTHEN_ROUNDS ESTIMATE_HOOK CTS_SLEW_OPTION CTS_BUFFERS SCAN_TREE_DELAY_CELL \
   SCAN_TREE_DELAY_CELLS SCAN_TREE_TOLERANCE HOLD_SLACK_MARGIN \
   HOLD_BUFFER_PERCENT HOLD_BUFFER_PREFIX SETUP_SLACK_MARGIN TNS_END_PERCENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   DONT_USE_CELLS
@@ -204,11 +222,30 @@ SCENE_VIEWS = $(foreach corner,$(CORNERS),$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(cor
 
 $(LAYOUT_DIR)/clock_tree.stamp: $(LAYOUT_DIR)/5_placed.odb FORCE
 	$(call layout_stamp,$(LAYOUT_DIR)/5_placed.odb $(SCENE_VIEWS) flow/setup.tcl flow/scenes.tcl \
-	  flow/clock_tree.tcl,$(SCENE_SETTINGS) $(CLOCK_TREE_SETTINGS))
+	  flow/clock_tree.tcl flow/tree_choice.py flow/tree_choice.tcl $(ESTIMATE_HOOK),$(SCENE_SETTINGS) $(CLOCK_TREE_SETTINGS))
 
+# every candidate tree in a session of its own with its own pinned thread count, then the choice
+TREES_DIR := $(LAYOUT_DIR)/trees
 $(LAYOUT_DIR)/6_clock_tree.odb: $(LAYOUT_DIR)/clock_tree.stamp
-	$(PNR) flow/clock_tree.tcl > $(LAYOUT_DIR)/6_clock_tree.log 2>&1 \
-	  || { tail -40 $(LAYOUT_DIR)/6_clock_tree.log; exit 1; }
+	@rm -rf $(TREES_DIR) && mkdir -p $(TREES_DIR)
+	@printf '%s\n' $(CTS_CANDIDATES) | xargs -P $(CTS_CANDIDATE_JOBS) -I{} sh -c 'name=$$(echo {} | tr : _); \
+	  TREE_CANDIDATE={} LAYOUT_THREADS=$(CTS_CANDIDATE_THREADS) $(PNR) flow/clock_tree.tcl > $(TREES_DIR)/$$name.log 2>&1 \
+	  || { tail -n 20 $(TREES_DIR)/$$name.log; echo "candidate tree {} failed"; exit 1; }'
+	$(PYTHON) flow/tree_choice.py --trees $(TREES_DIR) --candidates $(CTS_CANDIDATES) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --slow-lib $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(word 1,$(CORNERS)).lib \
+	  --typical-lib $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(word 2,$(CORNERS)).lib --macro-libs $(MACRO_LIB_FILES) \
+	  --sdc $(SDC_FILE) --rc $(PLATFORM_DIR)/setRC.tcl --aims $(CTS_AIMS) --slew-limit $(CTS_TYPICAL_SLEW_LIMIT) \
+	  --skew-limit $(CTS_SKEW_LIMIT) --sta "$(OPENROAD) -no_init -no_splash -exit" --threads 2 \
+	  --out $(LAYOUT_DIR)/tree_choice.csv > $(LAYOUT_DIR)/tree_choice.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/tree_choice.log; exit 1; }
+	@cat $(LAYOUT_DIR)/tree_choice.log
+	@chosen=$$(sed -n 's/^tree_choice: chosen //p' $(LAYOUT_DIR)/tree_choice.log | tr : _); \
+	test -n "$$chosen" || { echo "no tree was chosen"; exit 1; }; \
+	mkdir -p $(LAYOUT_DIR)/reports && cp $(TREES_DIR)/$$chosen/reports/* $(LAYOUT_DIR)/reports/ && \
+	cp $(TREES_DIR)/$$chosen.log $(LAYOUT_DIR)/6_clock_tree.log && \
+	cp $(TREES_DIR)/$$chosen/6_clock_tree_unrepaired.odb $(LAYOUT_DIR)/6_clock_tree_unrepaired.odb && \
+	cp $(TREES_DIR)/$$chosen/6_clock_tree.def $(LAYOUT_DIR)/6_clock_tree.def && \
+	cp $(TREES_DIR)/$$chosen/6_clock_tree.odb $@
 
 $(LAYOUT_DIR)/global_route.stamp: $(LAYOUT_DIR)/6_clock_tree.odb FORCE
 	$(call layout_stamp,$(LAYOUT_DIR)/6_clock_tree.odb $(SCENE_VIEWS) flow/setup.tcl flow/scenes.tcl \

@@ -178,3 +178,95 @@ proc balance_test_clock {prefix estimate} {
   puts "test clock: $index delay cells"
   return $index
 }
+
+# the latest register of a clock, by its late arrival over the scenes in place
+proc latest_clock_pin {clock} {
+  set latest -1e9
+  set latest_pin ""
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set time [get_property $pin arrival_max_rise]
+    if {$time > $latest} {
+      set latest $time
+      set latest_pin $pin
+    }
+  }
+  return [list $latest $latest_pin]
+}
+
+# the tree's buffers, inverters and clock gates from a clock pin back to the clock mux
+proc clock_path_instances {pin} {
+  set instances {}
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {$driver eq ""} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[string match *mux2* [get_property $cell ref_name]]} {
+      break
+    }
+    lappend instances [get_full_name $cell]
+    set pin ""
+    foreach input [get_pins -of_objects $cell -filter "direction==input"] {
+      if {[get_property $input lib_pin_name] in {A CLK}} {
+        set pin $input
+      }
+    }
+    if {$pin eq ""} {
+      break
+    }
+  }
+  return $instances
+}
+
+# the strongest cell of the same kind, for buffers, clock inverters and clock gates of the tree
+proc strongest_clock_cell {master} {
+  if {[regexp {^(.*__)(buf|clkbuf|clkinv)_(\d+)$} $master -> library kind size] && $size < 16} {
+    return ${library}${kind}_16
+  }
+  if {[regexp {^(.*__)sdlclkp_(\d+)$} $master -> library size] && $size < 4} {
+    return ${library}sdlclkp_4
+  }
+  return ""
+}
+
+# each round makes every cell on the clock path of a clock's latest register the strongest of its kind,
+# and keeps the round only if the latest arrival of that clock came earlier; the tree builder leaves weak
+# cells on long wires, since its own estimate prices its wires lower than the sign-off's extraction
+proc strengthen_latest_branches {clocks rounds estimate} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  foreach clock $clocks {
+    lassign [latest_clock_pin $clock] best pin
+    for {set round 0} {$round < $rounds} {incr round} {
+      set swaps {}
+      foreach name [clock_path_instances $pin] {
+        set inst [$block findInst $name]
+        set stronger [strongest_clock_cell [[$inst getMaster] getName]]
+        if {$stronger ne ""} {
+          lappend swaps $inst [$inst getMaster]
+          $inst swapMaster [$db findMaster $stronger]
+        }
+      }
+      if {![llength $swaps]} {
+        break
+      }
+      detailed_placement
+      {*}$estimate
+      lassign [latest_clock_pin $clock] latest latest_pin
+      if {$latest > $best - 0.001} {
+        foreach {inst master} $swaps {
+          $inst swapMaster $master
+        }
+        detailed_placement
+        {*}$estimate
+        puts "clock paths: $clock round $round taken back, [format %.3f $latest] ns against [format %.3f $best] ns"
+        break
+      }
+      puts "clock paths: $clock round $round, [expr {[llength $swaps] / 2}] cells made stronger, latest\
+        [format %.3f $best] ns now [format %.3f $latest] ns"
+      set best $latest
+      set pin $latest_pin
+    }
+  }
+}
