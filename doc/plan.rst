@@ -769,6 +769,91 @@ crossing clears its toggles on both sides while either side is in reset. The own
 tester drives every reset directly, and ``scan_mode`` changes only while all three resets are
 asserted.
 
+Clock tree budget
+~~~~~~~~~~~~~~~~~
+
+The insertion delay targets are 3.5 ns for clk_sys and 3.0 ns for clk_smp at every corner, at the
+last register, with the skew of each domain, SRAM clock pins included, at most 0.6 ns. The trees
+are designed to 3.35 ns and 2.85 ns at ss, so that a change of placement does not take them past
+the targets. The budget below is for the deepest kind of branch in each domain, the one through a
+clock gate, at ss_100C_1v60, as the late arrival with the constraints' 5 % derate on the sign-off's
+parasitics. A register without a gate takes more trunk stages in place of the gate and the levels
+under it, within the same total. ``doc/clock_budget.csv`` holds the figures, and
+``scripts/clock_budget.py`` sets the clock path of the latest register of each domain against them,
+stage by stage.
+
+.. list-table:: Budget at ss, late, ns
+   :header-rows: 1
+
+   * - stage
+     - clk_sys
+     - clk_smp
+     - what it holds
+   * - pin
+     - 0.04
+     - 0.04
+     - the port's transition and the wire to the clock mux beside the pin
+   * - clock mux
+     - 0.55
+     - 0.40
+     - ``mux2_8``; at the north edge it drives the first segment down the centre column
+   * - trunk
+     - 1.40
+     - 0.90
+     - four stages of 0.35 ns across the die for clk_sys, three of 0.30 ns for clk_smp, each a
+       buffer or clock inverter that drives at most about 0.2 pF
+   * - trunk wire
+     - 0.10
+     - 0.06
+     - wire delay into the trunk stages and the gate
+   * - clock gate
+     - 0.47
+     - 0.48
+     - ``sdlclkp_4``, the strongest gate
+   * - levels
+     - 0.35
+     - 0.60
+     - one stage under a handler gate of 9 to 16 registers, two under a codec or table gate of 445
+       to 675 registers
+   * - level wire
+     - 0.02
+     - 0.03
+     -
+   * - leaf
+     - 0.35
+     - 0.33
+     - one buffer or inverter for a cluster of at most 48 registers within 200 um
+   * - leaf wire
+     - 0.02
+     - 0.01
+     -
+   * - total
+     - 3.30
+     - 2.85
+     - 0.20 ns under the clk_sys target and 0.15 ns under the clk_smp target
+
+At ss a buffer or inverter stage of the tree takes 0.25 to 0.5 ns, depending mostly on the wire it
+drives, so the budget is a count of stages as much as a sum of delays: clk_smp has room for the mux,
+three trunk stages, the gate, two levels and the leaf, and no more.
+
+The structure is fixed by scripts that find the clock network by query, not left to where placement
+puts the sinks:
+
+- Each clock mux is placed at its pin and given the strongest mux cell (``flow/repair.tcl``).
+- The tree builder's result moves by tenths of a nanosecond with its leaf clusters and slew aim and
+  with small changes of placement, and its own wire estimate put the trees of r13 up to 0.6 ns
+  earlier than the sign-off's extraction did. The tree stage therefore builds a tree for each of a
+  few candidate settings (leaf clusters of 32 to 56 registers within 150 to 200 um, slew aim
+  0.20 ns at the register pins at ss), each in a session of its own.
+- In each candidate, every cell on the clock path of each domain's latest register is made the
+  strongest of its kind, round by round, judged on estimates that time wires by the platform's
+  values, and a round that does not bring the latest register earlier is taken back.
+- The open timer then times each candidate on placement estimates with the platform's wire values,
+  which came within 0.13 ns of the sign-off's extraction on r12 to r15, and the layout keeps the
+  candidate with the least worst ratio of last arrival to the aims above, among those with a skew
+  under 0.55 ns and a register clock slew under 0.135 ns at tt (the sign-off allows 0.15 ns there,
+  and the routes add about 0.01 ns).
+
 Test
 ----
 
@@ -834,10 +919,9 @@ The clock muxes are placed within 30 um of their clock pins: clk_sys and clk_rin
 edge, clk_smp at the south edge under lookup 0, near the centre of its sinks. Each mux drives the
 root of its tree, so the layout gives it the strongest mux cell (mux2_8), about 0.16 ns faster at
 ss than the wrapper's mux2_2. The trees are built from buffers and clock inverters with a skew
-bound of 0.2 ns, because the routes add about 0.3 ns of skew against the 0.6 ns limit. The gated
-subtree of codec A sets the clk_smp insertion delay: mux, root and leaf inverter, the codec's
-clock gate and five levels of inverters under it, whose registers span the south band from the
-decoder beside the receive pins to the encoder near the transmit buffers.
+bound of 0.2 ns, because the routes add about 0.3 ns of skew against the 0.6 ns limit, and to the
+budget of the Clock tree budget section. The deepest clk_smp branches run through the clock gate of
+a codec, whose registers lie along the south band under the codec's FIFO and lookup.
 
 clk_scan is routed from its south pin to all three muxes and reaches the north ones about 1.5 ns
 after the clk_smp mux at ss. In shift mode every port register must lie within 1.2 ns of the mean

@@ -18,7 +18,7 @@ HOLD_PREFIX ?= $(or $(HOLD_BUFFER_PREFIX),hold)
 # no cell carries the prefix before hold repair; after it, none would mean a wrong prefix
 CHECK_AFTER_HOLD_REPAIR ?= $(if $(filter $(PLACED_DEF),$(CHECK_DEF)),no,yes)
 
-.PHONY: checks check-scan check-reset check-clocks check-hold-area check-hold-classes check-utilization
+.PHONY: checks check-scan check-reset check-clocks check-hold-area check-hold-classes check-utilization clock-budget
 
 check-scan: $(CHECK_NETLIST)
 	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
@@ -54,6 +54,16 @@ check-hold-classes:
 check-utilization: kit $(CHECK_DEF)
 	python3 scripts/utilization.py --def $(CHECK_DEF) --settings flow/layout.mk \
 	  --lef $(TECH_LEF) $(SC_LEF) $(KIT_LEFS) --out $(CHECKS_DIR)/utilization.csv
+
+# the specification's clock budget against the built trees, stage by stage at ss, with the first, mean and
+# last arrival per corner from the tables that check-clocks wrote: a report for the run records, not a check
+clock-budget: kit $(CHECK_DEF)
+	python3 scripts/clock_budget.py --def $(CHECK_DEF) \
+	  $(if $(CHECK_SPEF),--spef $(subst {corner},$(firstword $(CORNERS)),$(CHECK_SPEF))) --sdc constraints/frcc_func.sdc \
+	  --lef $(TECH_LEF) $(SC_LEF) $(KIT_LEFS) --lib $(CHECK_CELL_LIBS)/sky130_fd_sc_hd__$(firstword $(CORNERS)).lib $(KIT_LIBS) \
+	  --rc $(PLATFORM_DIR)/setRC.tcl --budget doc/clock_budget.csv --arrivals $(CHECKS_DIR)/clock_report \
+	  --sta "$(OPENROAD) -threads $(CHECKS_THREADS) -no_init -no_splash -exit" --threads $(CHECKS_THREADS) \
+	  --out $(CHECKS_DIR)/clock_budget --rst $(CHECKS_DIR)/clock_budget/budget.rst
 
 # every check runs, and the target fails if any of them failed
 checks:
