@@ -102,6 +102,27 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     unset_dont_touch [get_nets *]
   }
 
+  # a register clock pin whose slew on the extracted routes lies over ECO_CLOCK_SLEW at the slow corner
+  # gets the strongest cell of its kind as its driver; the sign-off limits that slew at the typical
+  # corner, where a leaf at 0.246 ns here read 0.151 ns on r15, over the 0.15 ns limit, while leaves up
+  # to 0.207 ns stayed under 0.135 ns
+  set clock_drivers 0
+  foreach pin [all_registers -clock_pins] {
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $::env(ECO_CLOCK_SLEW)} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {$driver eq ""} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    set stronger [strongest_clock_cell [[$inst getMaster] getName]]
+    if {$stronger ne ""} {
+      $inst swapMaster [[ord::get_db] findMaster $stronger]
+      incr clock_drivers
+    }
+  }
+
   # a load pin that the repair left within the margin gets a buffer halfway from its driver
   set halfway 0
   foreach pin_name [slew_violators $margin_limit] {
@@ -182,7 +203,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
   set violations [expr {$violations + $round_violations}]
   puts $summary "round $round: diodes added $diodes, nets repaired for slew [llength $eco_nets],\
-    buffers halfway $halfway, cells new, resized or moved $changed, nets routed again [dict size $touched],\
+    clock drivers made stronger $clock_drivers, buffers halfway $halfway, cells new, resized or moved $changed, nets routed again [dict size $touched],\
     router violations $round_violations"
   if {$changed == 0} {
     break
