@@ -17,8 +17,9 @@ if {$::env(BUDGET_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
-# the latest register clock pin of each clock that starts a timed path, macros left out; the launch side of
-# that path is the register's late clock arrival
+# the latest register clock pin of each clock that starts a path to a register of the same clock, macros
+# left out; the launch side of that path is the register's late clock arrival (a crossing's path under a
+# delay limit shows no clock)
 set out [open $::env(BUDGET_OUT) w]
 foreach clock $::env(BUDGET_CLOCKS) {
   set registers {}
@@ -31,7 +32,7 @@ foreach clock $::env(BUDGET_CLOCKS) {
   set found 0
   foreach item [lrange [lsort -real -decreasing -index 0 $registers] 0 49] {
     lassign $item time cell
-    if {[find_timing_paths -from $cell -path_delay max -group_path_count 1] ne ""} {
+    if {[find_timing_paths -from $cell -to [get_clocks $clock] -path_delay max -group_path_count 1] ne ""} {
       set found 1
       break
     }
@@ -40,7 +41,7 @@ foreach clock $::env(BUDGET_CLOCKS) {
     error "no register of $clock starts a timed path"
   }
   puts $out "register $clock [get_full_name $cell] $time $::env(BUDGET_OUT).$clock"
-  report_checks -from $cell -path_delay max -format full_clock_expanded -fields {input_pins fanout} -digits 4 \
+  report_checks -from $cell -to [get_clocks $clock] -path_delay max -format full_clock_expanded -fields {input_pins fanout} -digits 4 \
     > $::env(BUDGET_OUT).$clock
 }
 close $out
