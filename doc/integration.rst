@@ -35,7 +35,7 @@ The functional clocks enter at their pins (``clk_sys`` and ``clk_ring`` north, `
 south, under lookup 0) into clock muxes placed at those pins. The neighbours' trees must be matched
 to the block's insertion delay, so that the pass-through and AHB budgets hold at the top. The table
 gives the arrival at the block's registers and SRAM clock pins, from the clock port, as late
-arrivals with the SDC's 5 % derate on the sign-off's extracted parasitics of run r12
+arrivals with the SDC's 5 % derate on the sign-off's extracted parasitics of run r16
 (``make check-clocks``). Figures that include the SRAM clock pins rest on the SRAMs' typical-only
 views and are estimates.
 
@@ -47,23 +47,28 @@ views and are estimates.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - clk_sys
-     - 2.949, 3.246, 3.527
-     - 1.623, 1.781, 1.919
-     - 1.069, 1.173, 1.247
+     - 2.661, 2.892, 3.156
+     - 1.467, 1.588, 1.743
+     - 0.961, 1.043, 1.147
    * - clk_smp
-     - 3.002, 3.125, 3.297
-     - 1.678, 1.747, 1.826
-     - 1.100, 1.160, 1.192
+     - 2.467, 2.714, 2.836
+     - 1.382, 1.514, 1.578
+     - 0.921, 1.009, 1.046
    * - clk_ring
-     - 2.162, 2.191, 2.235
-     - 1.177, 1.202, 1.235
-     - 0.783, 0.799, 0.817
+     - 2.123, 2.194, 2.299
+     - 1.162, 1.203, 1.266
+     - 0.778, 0.795, 0.825
+
+Release 1.1 rebuilt the trees (runs r13 to r16): the clock pins and the clock muxes stand where they
+stood in 1.0, so the pin order and the LEF are unchanged, but every insertion delay above moved, by
+up to 0.37 ns at ss (clk_sys, last register), and a top that matched 1.0's figures must be matched
+again.
 
 The port budgets count from the mean arrival at the block's registers, which the Liberty views
 carry. A neighbour whose clock reaches its registers later than that mean takes the time from the
 block's input setup and output hold slack, and one whose clock is earlier from the input hold and
 output setup slack. The table gives the mismatch that each interface tolerates, from the sign-off's
-port-path slacks of run r12 (``scripts/port_mismatch.py``). The fast corner binds: the top's trees
+port-path slacks of run r16 (``scripts/port_mismatch.py``). The fast corner binds: the top's trees
 must match the block's mean arrival to within the ff column.
 
 .. list-table:: Tolerated mismatch of the neighbour's clock in ns (later, earlier)
@@ -74,21 +79,21 @@ must match the block's mean arrival to within the ff column.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - pass-through (clk_sys)
-     - 1.124, 1.849
-     - 0.435, 1.173
-     - 0.159, 0.869
+     - 1.281, 1.959
+     - 0.507, 1.231
+     - 0.189, 0.909
    * - AHB-Lite and interrupts (clk_sys)
-     - 1.258, 1.502
-     - 0.569, 0.745
-     - 0.336, 0.446
+     - 1.144, 1.534
+     - 0.661, 0.787
+     - 0.403, 0.485
    * - configuration ring (clk_ring)
-     - 1.817, 1.283
-     - 0.914, 0.671
-     - 0.568, 0.420
+     - 1.783, 2.123
+     - 0.895, 1.058
+     - 0.548, 0.685
    * - FlexRay transmitters (clk_smp)
-     - 1.386, 4.287
-     - 0.699, 5.608
-     - 0.449, 6.129
+     - 1.433, 4.250
+     - 0.727, 5.577
+     - 0.463, 6.112
 
 Resets and test
 ---------------
@@ -108,9 +113,9 @@ The block's supplies are ``VDD`` and ``VSS``, with pins on met5 at both ends of 
 where the top's grid joins it. The block routes signals on met1 to met4 and blocks all layers over
 its area in the abstract. The static drop inside the block counts against the top's budget, since
 the drops of the two levels add: fed at those pins, the block drops 0.153 % (2.7 mV) of the supply (sign-off
-of run r12, an estimate because the SRAM power rests on their typical views), which leaves the top
+of run r16, an estimate because the SRAM power rests on their typical views), which leaves the top
 the rest of the 3 % per rail.
 
 Scan chains enter and leave on the south edge. In shift mode clk_scan reaches the three trees
 through clock delay cells on the early muxes' test inputs, and the mean arrival at the registers
-is 5.524 ns at ss (sign-off of run r12); the tester's timing counts from it.
+is 5.426 ns at ss (sign-off of run r16); the tester's timing counts from it.

@@ -853,6 +853,10 @@ puts the sinks:
   candidate with the least worst ratio of last arrival to the aims above, among those with a skew
   under 0.55 ns and a register clock slew under 0.135 ns at tt (the sign-off allows 0.15 ns there,
   and the routes add about 0.01 ns).
+- On the routed database the ECO extracts the wires with the sign-off's worst-case rules and gives
+  the driver of every register clock pin whose slew there exceeds 0.22 ns at ss the strongest cell
+  of its kind, since the placement estimates do not see a leaf whose route runs long (one leaf on
+  r15, 0.246 ns at ss and 0.151 ns at tt before the change).
 
 Test
 ----
@@ -905,8 +909,9 @@ cells need 1.008 mm2 of free rows. The south tier sets the width: two FIFOs, two
 channels of at least 60 um need 2170.2 um, so the core is 2172.1 x 1425.3 um (3.096 mm2, 1.52:1).
 With 10 um die margins, which hold the pins, the ends of the supply straps and the routes to the
 AHB and ring pins over the banks, the die is 2192.36 x 1447.04 um (3.172 mm2), inside the outline
-frozen with the RTL. The message
-RAM banks sit against the north core edge, inside their keep-outs, so no rows lie above them;
+frozen with the RTL. The routed layout of run r16 holds 0.4591 mm2 of cells, 45.3 % of the free
+core by the own utilization script, with 12,043 um2 of clock-tree cells where r12 had 15,288 um2.
+The message RAM banks sit against the north core edge, inside their keep-outs, so no rows lie above them;
 cells placed in such a strip had to reach the middle band past the corners of the centre column,
 which overflowed the global route at 45 %. The few north-edge pins of the banks are reached
 through the keep-out. Each macro's top edge lies 0.8 um above a multiple of 6.9 um, which keeps

@@ -117,3 +117,39 @@ commands and what followed from it.
      - 0
      - clean
      - 0.447
+   * - `r13 <r13-clock-tree-trials.rst>`_
+     - b2a832f with leaf clusters 40 / 200 um and slew aim 0.22 ns
+     - final stage, timing and clock checks (clocks FAIL: tt clock slew)
+     - +0.545
+     - 0.00
+     - +0.088 (ff)
+     - 0
+     - not run
+     - 0.459
+   * - `r14 <r14-tree-candidates.rst>`_
+     - candidate trees, before 6649d54
+     - final stage, timing and clock checks (PASS)
+     - +0.549
+     - 0.00
+     - +0.065 (shift, ff)
+     - 0
+     - not run
+     - 0.458
+   * - `r15 <r15-strengthened-trees.rst>`_
+     - 6649d54, then 8941dd9
+     - final stage, timing, clock and antenna checks (PASS)
+     - +1.011
+     - 0.00
+     - +0.047 (shift, ff)
+     - 0
+     - not run
+     - 0.459
+   * - `r16 <r16-release-signoff.rst>`_
+     - fa7365b
+     - clean checkout to GDS, whole sign-off (PASS), release 1.1
+     - +1.011
+     - 0.00
+     - +0.047 (shift, ff)
+     - 0
+     - clean
+     - 0.459

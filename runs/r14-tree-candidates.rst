@@ -100,6 +100,48 @@ leaves was a clkinv_8 at 0.395 ns, against 0.307 ns for the clkinv_16 above it::
 The tree builder leaves weak cells on long wires because its estimate prices those wires low. r15
 makes the cells on the latest branches stronger.
 
-Cell area by class, um2 and cells (``scripts/cell_area.py``): clock-tree buffers and inverters
-11,828 (667), hold buffers 6,849 (1,005), repair buffers and inverters 52,160 (8,738), total
-458,362 (54,119), against r12's 15,288, 6,125, 55,483 and 463,316 um2.
+Cell area by class (``scripts/cell_area.py`` on the final DEFs), um2 and cells, for the classes that
+moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - r12
+     - r13
+     - r14
+   * - antenna diodes
+     - 190 (76)
+     - 228 (91)
+     - 193 (77)
+   * - hold buffers
+     - 6,125 (1,230)
+     - 6,490 (939)
+     - 6,849 (1,005)
+   * - clock-tree buffers and inverters
+     - 15,288 (804)
+     - 11,037 (649)
+     - 11,828 (667)
+   * - scan enable buffers, lockup latches, chain-end gates
+     - 2,203 (363)
+     - 2,173 (349)
+     - 2,208 (358)
+   * - repair buffers and inverters
+     - 55,483 (9,395)
+     - 55,278 (9,335)
+     - 52,160 (8,738)
+   * - logic remapped by timing repair
+     - 2,626 (418)
+     - 2,480 (376)
+     - 2,994 (455)
+   * - other logic
+     - 143,321 (21,891)
+     - 143,251 (21,902)
+     - 144,047 (21,874)
+   * - total
+     - 463,316 (55,122)
+     - 458,953 (54,586)
+     - 458,362 (54,119)
+
+The other classes (taps, ties, test clock delay cells, clock gates and muxes, port buffers, flops)
+moved by less than 40 um2.

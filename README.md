@@ -9,28 +9,28 @@ at 80 MHz at ss, 1.60 V, 100 C, in a functional and a scan-shift mode.
 
 ![routed layout](doc/images/frcc_routed.png)
 
-`make signoff` from a clean checkout of commit 1207652 (run r12) builds the layout at the outline
-frozen with the RTL, and the sign-off command gives it **SIGNOFF PASS** (29 checks passed, none
-open). The block is still **not fully closed**: three of the project's own targets are missed and
-listed in `signoff/pending`, the insertion delay of clk_smp and of clk_sys at ss and the routed
-utilization. The figures below
-come from run r12 unless a row says otherwise; `runs/` holds every run that decided something.
+`make signoff` from a clean checkout of commit fa7365b (run r16) builds the layout at the outline
+frozen with the RTL, and the sign-off command gives it **SIGNOFF PASS** (29 checks passed,
+none open). Every own check passes on the final layout and `signoff/pending` is empty: this is
+release 1.1. The figures below come from run r16 unless a row says otherwise; `runs/` holds every
+run that decided something.
 
-| target | limit | measured (r12) | by |
+| target | limit | measured (r16) | by |
 |---|---|---|---|
-| setup slack, func, ss / tt / ff | >= 0 | +0.277 / +2.910 / +4.013 ns | sign-off |
-| setup slack, shift, ss / tt / ff | >= 0 | +8.955 / +15.713 / +17.056 ns | sign-off |
-| hold slack, func, ss / tt / ff | >= 0 | +0.422 / +0.201 / +0.095 ns | sign-off |
-| hold slack, shift, ss / tt / ff | >= 0 | +0.398 / +0.142 / +0.035 ns | sign-off |
+| setup slack, func, ss / tt / ff | >= 0 | +1.011 / +3.220 / +4.244 ns | sign-off |
+| setup slack, shift, ss / tt / ff | >= 0 | +9.600 / +16.005 / +17.057 ns | sign-off |
+| hold slack, func, ss / tt / ff | >= 0 | +0.430 / +0.171 / +0.077 ns | sign-off |
+| hold slack, shift, ss / tt / ff | >= 0 | +0.409 / +0.151 / +0.047 ns | sign-off |
 | hold margin at the SRAM input pins | 0.05 ns ss, 0.07 ns ff (estimate) | in the constraints, met in both modes at every corner | sign-off |
-| hold buffers | < 8 % of standard-cell area | 1.32 % (1,230 cells, 6,125 um2) | own script |
-| insertion delay clk_sys, ss | <= 3.5 ns | 3.091 mean (sign-off); 3.246 mean, **3.527 last** with 5 % derate | both |
-| insertion delay clk_smp, ss | <= 3.0 ns (2.9 aimed) | 2.975 mean (sign-off); 3.125 mean, **3.297 last** with 5 % derate | both |
-| skew per domain with SRAM clock pins, ss | <= 0.6 ns | 0.579 clk_sys, 0.295 clk_smp, 0.073 clk_ring (estimate) | own script |
-| port registers around their mean | 2 % of the period or 0.3 ns | 0.352 ns worst (clk_scan, shift) against 1.2 ns | sign-off |
+| hold buffers | < 8 % of standard-cell area | 1.48 % (963 cells, 6,802 um2) | own script |
+| insertion delay clk_sys, ss, last register | <= 3.5 ns (3.35 ns budgeted) | 3.156 ns with 5 % derate (mean 2.892) | own script |
+| insertion delay clk_smp, ss, last register | <= 3.0 ns (2.85 ns budgeted) | 2.836 ns with 5 % derate (mean 2.714) | own script |
+| skew per domain with SRAM clock pins, ss | <= 0.6 ns | 0.495 clk_sys, 0.369 clk_smp, 0.176 clk_ring (estimate) | own script |
+| register clock slew, tt | <= 150 ps | 130.6 ps | sign-off |
+| port registers around their mean | 2 % of the period or 0.3 ns | 0.259 ns worst (clk_scan, shift) against 1.2 ns | sign-off |
 | die | <= 3.175 mm2 (outline frozen with the RTL) | 2192.36 x 1447.04 um, 3.172 mm2 | sign-off |
-| utilization | 45 % within half a point | **45.8 %** | own script |
-| static IR drop per rail | <= 3 % | 0.153 % (2.7 mV) at 71.3 mW (estimate: SRAM power from typical views) | sign-off |
+| utilization | 45 % within half a point | 45.3 % | own script |
+| static IR drop per rail | <= 3 % | 0.153 % (2.7 mV) at 70.0 mW (estimate: SRAM power from typical views) | sign-off |
 | signals met1 to met4, power met4 and met5 | | held | sign-off |
 | DRC and LVS | clean | DRC clean, LVS clean (SRAMs as black boxes) | sign-off |
 | handler cycles per word | <= 2.0 | 1.414 | testbench workload |
@@ -45,50 +45,60 @@ margin at their pins, clock arrivals at their pins, macro power and the IR drop)
 
 ## What is closed and what is open
 
-Closed at r12 by the sign-off: the testbench, gate-level simulation, coverage and mutants;
+Closed at r16 by the sign-off: the testbench, gate-level simulation, coverage and mutants;
 equivalence, the RTL comparison, structure and crossings; setup, hold, recovery, removal and pulse
 width in both modes at every corner, with the SRAM hold margin; clocks, slew, load and fanout;
 placement, routing, antennas, the supply grid, power and IR drop; DRC and LVS; the frozen outline
-and the throughput goals. The own checks that pass on the final layout: scan shift through all
-eight chains, four-state reset, hold-buffer area, hold closure by endpoint class and the hand-off
-check; the floorplan check passes on the placed design.
+and the throughput goals. Closed by the own checks on the final layout: scan shift through all
+eight chains, four-state reset, the clock report (insertion delay, skew and port registers of every
+clock at every corner), hold-buffer area, hold closure by endpoint class, utilization and the
+hand-off check; the floorplan check passes on the placed design.
 
-Open, each in `signoff/pending` with its best figure and cause:
+The clock trees are built to the budget in the specification (Clocks and resets, Clock tree
+budget): candidate trees, their latest branches strengthened, the earliest kept by the open timer,
+and an ECO for clock slew on the extracted routes (runs r13 to r15). `make clock-budget` sets the
+built clock path of each domain's latest register against the budget, stage by stage.
 
-- clk_smp insertion at ss, 3.297 ns at the last register against 3.0 ns (2.826 ns on r08b). The
-  depth of the tree follows where global placement puts the codecs and the engine, and moved by
-  0.8 ns between layouts of one flow. Stronger clock muxes (kept), copies of the clock gates, gates
-  split by their registers' groups, codec placement regions and a looser skew bound were tried.
-- clk_sys insertion at ss, 3.527 ns at the last register against 3.5 ns (3.099 ns on r08b), with
-  the same cause.
-- Utilization 45.8 % against 45 % within half a point: the hold buffers of the SRAM margin, the test
-  clock's delay cells and the ties took the routed cells 2 % above the area that sized the core,
-  and one row more takes the die past the frozen outline.
+Nothing is open in `signoff/pending`. Known weaknesses:
 
-Known limitations of the design: the duplicate filter's epoch counter is 11 bits wide, so a frame
-on the other channel exactly a multiple of 2048 cycles after the stored copy, with the same slot
-and cycle, is still taken for the second copy (listed in the review table, with no test). Five
-mutants survive and are argued equivalent in the review table.
+- The clk_smp margin under its budget is small (0.014 ns under 2.85 ns), and the tree builder's
+  result moves by tenths of a nanosecond with its settings and the placement; the flow's candidates
+  and the open timer's choice bound this, and the choice is repeated on every placement, but a new
+  placement may still need another candidate.
+- Most repair buffers (41,720 um2 on r12's placement) are put in by the timing-driven global
+  placement, ahead of any stage that release 1.1 changed; that area was not recovered (runs/r13,
+  runs/r15).
+- The duplicate filter's epoch counter is 11 bits wide, so a frame on the other channel exactly a
+  multiple of 2048 cycles after the stored copy, with the same slot and cycle, is still taken for
+  the second copy (listed in the review table, with no test). Five mutants survive and are argued
+  equivalent in the review table.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the layout of run r12 (commit 1207652) with the documents of the commit that carries
-this section, tagged `release-1.0`. Its exit criteria and their evidence:
+The landed repository carries no tags; each release is named by its commit.
+
+| release | commit | layout | verdict | rebuilt by |
+|---|---|---|---|---|
+| 1.0 | b2a832f (layout flow of 1207652) | r12 | SIGNOFF PASS, 29 passed; three own targets in `signoff/pending` (clk_smp and clk_sys insertion, utilization) | `git checkout b2a832f`, then `make signoff`: the flow is unchanged from 1207652, whose clean-checkout run gave the final DEF of r12 (sha256 starting 84d7e4b3) |
+| 1.1 | fa7365b, with the documents of the commit that carries this table | r16 | SIGNOFF PASS, 29 passed; every own check passes; `signoff/pending` empty | `git checkout fa7365b`, then `make signoff` (run r16, 53 minutes) |
+
+Release 1.1 changes only the layout flow, its reports and the documents: the RTL, the constraints'
+budgets and the testbench are those of 1.0. Its exit criteria and their evidence:
 
 | criterion | evidence |
 |---|---|
-| hold at ss, tt and ff in both modes, hold buffers under 8 % | sign-off slack items of r12; `make check-hold-classes` and `check-hold-area` of r12 (runs/r12) |
-| the pass-through takes exactly two cycles | the testbench's assertion on every transfer of every run (bench check of r12) |
-| every figure that rests on SRAM timing marked as an estimate | this README, the specification's SRAM hold margin section, the integration notes and the run records |
-| `make signoff` from a clean checkout | run r12: SIGNOFF PASS, 29 passed; own checks miss the three pending rows |
-| `signoff run signoff/frcc.toml --release` on that build | SIGNOFF PASS, 29 passed; not applicable: lock (no shared lock beside the clone), frozen, rebuilt, levels, faults |
-
-The block is not signed off while the three rows of `signoff/pending` stand.
+| `make signoff` from a clean checkout: SIGNOFF PASS, every own check passing, `signoff/pending` empty | run r16 |
+| setup and hold in both modes at every corner, the SRAM hold margin, hold buffers under 8 %, DRC and LVS as in 1.0 | sign-off of r16; `make check-hold-classes` and `check-hold-area` of r16 |
+| clk_smp and clk_sys insertion under their targets at ss, tt and ff; a budget stage by stage | own clock report of r16; the budget against the built tree in runs/r16 |
+| utilization 45 % within half a point at the frozen die | own utilization script of r16 |
+| cell area by class for r05, r12 and the new layout | runs/r15 and runs/r16 (`scripts/cell_area.py`) |
+| `runs/signoff.csv` recorded from the release layout | recorded on r15's layout, which r16 rebuilt byte for byte; the record check of r16 passes |
+| the hand-off views, the integration notes and the picture follow the new layout | `make handoff` and its check in r16; doc/integration.rst; doc/images/frcc_routed.png |
 
 ## Using the repository
 
-The test command is `make ci` (`.ci/run` installs what it needs and calls it; 1,536 s from a clean
-clone with an empty HOME at commit 63214f8, on a machine shared with a sign-off run). It runs the
+The test command is `make ci` (`.ci/run` installs what it needs and calls it; 1,237 s from a clean
+clone with an empty HOME at commit fa7365b). It runs the
 sign-off's lock, design, bench, coverage and mutant checks, the flow through placement,
 equivalence of the placed netlist with the RTL, the early sign-off on the placed design, the
 floorplan check, the scan shift simulation and the four-state reset simulation.
