@@ -103,6 +103,12 @@ timing folder) and the insertion delays per corner are in the integration notes.
 now tolerates a neighbour's clock 0.189 ns later and 0.909 ns earlier at ff, against 0.159 and 0.869 ns
 on r12.
 
+``signoff run signoff/frcc.toml --release`` on the same build, in the clean clone (1,682 s)::
+
+   PASS  drc          3 of 3 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS frcc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
 CI rehearsal: ``.ci/run`` with an empty HOME in a clean clone of fa7365b passed in 1,237 s
 (function 1,032 s, placement 55 s, equivalence 58 s, early sign-off 77 s, floorplan, scan and reset
 checks 13 s).

@@ -88,6 +88,7 @@ budgets and the testbench are those of 1.0. Its exit criteria and their evidence
 | criterion | evidence |
 |---|---|
 | `make signoff` from a clean checkout: SIGNOFF PASS, every own check passing, `signoff/pending` empty | run r16 |
+| `signoff run signoff/frcc.toml --release` on that build | SIGNOFF PASS, 29 passed; not applicable: lock (no shared lock beside the clone), frozen, rebuilt, levels, faults (runs/r16) |
 | setup and hold in both modes at every corner, the SRAM hold margin, hold buffers under 8 %, DRC and LVS as in 1.0 | sign-off of r16; `make check-hold-classes` and `check-hold-area` of r16 |
 | clk_smp and clk_sys insertion under their targets at ss, tt and ff; a budget stage by stage | own clock report of r16; the budget against the built tree in runs/r16 |
 | utilization 45 % within half a point at the frozen die | own utilization script of r16 |
