@@ -12,6 +12,8 @@ export PLACEMENT_REPORTS := tools/placement_reports.tcl
 
 SIM := poppy
 SIM_RUN := $(SIM) sim --threads $(THREADS) --build-threads $(THREADS)
+# the long bench runs: the script puts in the thread count, and the SRAM models need a time unit
+LONG_SIM_RUN := $(SIM) sim --threads {threads} --build-threads {threads} --timescale 1ns/1ps
 
 EQUIV := eqcheck
 EQUIV_SCRIPT := tools/eqcheck
