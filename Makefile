@@ -2,6 +2,7 @@ include tools/tools.mk
 include flow/layout.mk
 include flow/checks.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 STAGE := python3 scripts/stage.py
 TOP := frcc
@@ -28,7 +29,7 @@ EQUIV_DIR := build/$(TOP)/equivalence
 EQUIV_NETLIST := $(or $(LAYOUT_NETLIST),$(NETLIST))
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-CI_PARTS := function place equivalence early check-floorplan check-scan check-reset
+CI_PARTS := function place equivalence early check-floorplan check-scan check-reset eco-function eco-long-runs
 
 .PHONY: kit synth equivalence bench function early ci
 

@@ -14,6 +14,8 @@ CHECK_CHAINS ?= $(LAYOUT_DIR)/chains.csv
 CHECK_DEF ?= $(PLACED_DEF)
 # parasitics of the routed layout, with {corner} for each corner's file; left empty, wires are estimated
 CHECK_SPEF ?=
+# the design whose RTL the four-state reset check simulates
+CHECK_DESIGN ?= design.json
 HOLD_PREFIX ?= $(or $(HOLD_BUFFER_PREFIX),hold)
 # no cell carries the prefix before hold repair; after it, none would mean a wrong prefix
 CHECK_AFTER_HOLD_REPAIR ?= $(if $(filter $(PLACED_DEF),$(CHECK_DEF)),no,yes)
@@ -25,7 +27,7 @@ check-scan: $(CHECK_NETLIST)
 	  --cells $(CHECK_CELL_MODELS) --macros $(CHECK_SRAM_MODELS) --simulator "$(SIM_RUN)" --out $(CHECKS_DIR)/scan_shift
 
 check-reset:
-	python3 scripts/reset_x.py --design design.json --cells $(CHECK_CELL_MODELS) --macros $(CHECK_SRAM_MODELS) \
+	python3 scripts/reset_x.py --design $(CHECK_DESIGN) --cells $(CHECK_CELL_MODELS) --macros $(CHECK_SRAM_MODELS) \
 	  --simulator "$(SIM_RUN)" --out $(CHECKS_DIR)/reset_x
 
 check-clocks: kit $(CHECK_DEF)

@@ -55,7 +55,8 @@ def main():
         fail(f"thread count {args.threads}")
     if "{threads}" not in args.simulator:
         fail("the simulator command has no {threads} field")
-    root = Path(args.design).resolve().parent
+    # design.json names its files from the project's root, where the runs start
+    root = Path.cwd()
     try:
         design = json.load(open(args.design))
         bench = design["bench"]

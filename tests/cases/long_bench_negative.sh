@@ -2,9 +2,11 @@
 # Bad on purpose: a run that the bench fails, a run past its time limit, a design.json that names a
 # missing file, a simulator that prints nothing and one that does not exist. scripts/long_bench.py
 # must fail each with its own message, and this script passes only when it does. The simulator
-# command is the argument, with {threads} where its thread count goes:
-#   sh tests/cases/long_bench_negative.sh "SIMULATOR ... {threads}"
+# command is the first argument, with {threads} where its thread count goes, and the second is the
+# patched copy's design.json, whose bench has the new runs:
+#   sh tests/cases/long_bench_negative.sh "SIMULATOR ... {threads}" build/eco/design.json
 simulator=$1
+design=${2:-build/eco/design.json}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 macros=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
 work=$(mktemp -d)
@@ -23,21 +25,20 @@ expect_failure() {
   fi
 }
 
-if [ -z "$simulator" ]; then
-  echo "long_bench_negative: no simulator command given"; exit 1
+if [ -z "$simulator" ] || [ ! -f "$design" ]; then
+  echo "long_bench_negative: no simulator command given, or no design $design"; exit 1
 fi
 
 expect_failure "a failing run" "^FAIL (failing line: FAIL duplicates" \
-  --design design.json --simulator "$simulator" --run "+test=duplicates +watchdog_us=200"
+  --design "$design" --simulator "$simulator" --run "+test=duplicates +watchdog_us=200"
 expect_failure "a run past its time limit" "^FAIL (ran past 5 s)" \
-  --design design.json --simulator "$simulator" --timeout 5 --run "+test=epoch_alias +gap=2048"
+  --design "$design" --simulator "$simulator" --timeout 5 --run "+test=epoch_alias +gap=2048"
 
-sed 's#"rtl/frcc.sv"#"rtl/no_such_file.sv"#' design.json > "$work/design.json"
-cp -r rtl tb tests "$work/"
+sed 's#/rtl/frcc.sv"#/rtl/no_such_file.sv"#' "$design" > "$work/design.json"
 expect_failure "a missing source" "missing .*rtl/no_such_file.sv" \
   --design "$work/design.json" --simulator "$simulator" --run "+test=duplicates"
 expect_failure "a run with no verdict" "^FAIL (no output)" \
-  --design design.json --simulator "true {threads}" --run "+test=duplicates"
+  --design "$design" --simulator "true {threads}" --run "+test=duplicates"
 expect_failure "a missing simulator" "cannot run no_such_simulator" \
-  --design design.json --simulator "no_such_simulator {threads}" --run "+test=duplicates"
+  --design "$design" --simulator "no_such_simulator {threads}" --run "+test=duplicates"
 exit $failed
