@@ -5,6 +5,11 @@ source $::env(FLOW_DIR)/pin_contacts.tcl
 read_db $::env(ECO_START)
 set db [ord::get_db]
 set block [ord::get_db_block]
+read_modes {func shift} 1
+set start_names [dict create]
+foreach inst [$block getInsts] {
+  dict set start_names [$inst getName] 1
+}
 set reports $::env(LAYOUT_DIR)/reports
 file mkdir $reports
 
@@ -139,6 +144,25 @@ foreach inst [$block getInsts] {
 }
 # the new cells spread from their first places by the placer's density, then are legalized
 global_placement -incremental -density $::env(ECO_PLACE_DENSITY) -skip_io
+detailed_placement
+
+# slew, load and setup of the new cones on the placement's wire estimates, before they are routed; the
+# released cells keep their size, so the repair buffers and sizes the new cells alone
+estimate_wires
+set start_cells [get_cells -filter "name !~ eco_*"]
+set_dont_touch $start_cells
+repair_slew_and_load $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_buffer_removal -skip_remap \
+  -skip_gate_cloning -skip_pin_swap -skip_placing_again
+unset_dont_touch $start_cells
+foreach inst [$block getInsts] {
+  if {![dict exists $start_names [$inst getName]] && ![dict exists $new_cells [$inst getName]]} {
+    dict set new_cells [$inst getName] 1
+    foreach iterm [$inst getITerms] {
+      touch [$iterm getNet]
+    }
+  }
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

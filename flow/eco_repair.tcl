@@ -236,7 +236,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     set round_violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
     close $drc_file
   }
-  set violations [expr {$violations + $round_violations}]
+  if {[dict size $touched] > 0} {
+    set violations $round_violations
+  }
   puts $summary "round $round: diodes added $diodes, nets repaired for slew [llength $eco_nets],\
     clock drivers made stronger $clock_drivers, buffers halfway $halfway, cells new, resized or moved $changed, nets routed again [dict size $touched],\
     router violations $round_violations"

@@ -24,7 +24,19 @@ def main():
     parser.add_argument("--start", required=True, help="the released database as DEF")
     parser.add_argument("--repairs", nargs="*", default=[], help="summaries of the ECO's repair passes")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--provisional", action="store_true",
+                        help="the table before the ECO is built, with no exceptions, for the design and bench checks")
     args = parser.parse_args()
+
+    if args.provisional:
+        with open(args.out, "w") as output:
+            output.write("[frozen]\n"
+                         f"start = {toml_string(args.start)}\n"
+                         'keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]\n'
+                         'layers = ["met5"]\n'
+                         'reason = "provisional: make eco writes the exceptions of the patch here"\n')
+        print("eco_frozen: provisional table without exceptions")
+        return
 
     stronger = []
     for path in args.repairs:
