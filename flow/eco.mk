@@ -109,10 +109,16 @@ ECO_LONG_RUNS := --run "+test=epoch_alias +gap=2048 +watchdog_us=70000" \
 
 .PHONY: signoff signoff-eco eco-handoff eco-checks eco-long-runs eco-picture
 
+# the abstract must equal release 1.1's but for the pins' antenna figures, which follow the nets inside
+# that the ECO changed or routed again
 eco-handoff:
 	$(MAKE) --no-print-directory handoff $(ECO_MAKE_VARS)
-	@cmp $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(ECO_HANDOFF)/$(DESIGN_NAME).lef && cmp $(HANDOFF_DIR)/pin_order.csv $(ECO_HANDOFF)/pin_order.csv \
-	  && echo "eco: the abstract and the pin order equal release 1.1's"
+	@cmp $(HANDOFF_DIR)/pin_order.csv $(ECO_HANDOFF)/pin_order.csv
+	@grep -v ANTENNA $(HANDOFF_DIR)/$(DESIGN_NAME).lef > $(ECO_HANDOFF)/release_1.1.lef.plain
+	@grep -v ANTENNA $(ECO_HANDOFF)/$(DESIGN_NAME).lef > $(ECO_HANDOFF)/$(DESIGN_NAME).lef.plain
+	@cmp $(ECO_HANDOFF)/release_1.1.lef.plain $(ECO_HANDOFF)/$(DESIGN_NAME).lef.plain
+	@echo "eco: the pin order and the abstract equal release 1.1's but for the antenna figures of" \
+	  "$$(diff $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(ECO_HANDOFF)/$(DESIGN_NAME).lef | grep -c '^<') lines"
 
 # the ECO's cells over the released layout
 eco-picture: $(ECO_LAYOUT)/9_final.def
