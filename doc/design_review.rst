@@ -188,9 +188,64 @@ Second round
        differences.
      - ``clocksync/case5_round_3``, reference model scenario 3
 
-The epoch counter is 11 bits wide, so a frame on the other channel exactly a multiple of 2048
-cycles after the stored copy, with the same slot and cycle, would still be taken for the second
-copy. This is not covered by a test.
+Release 1.2
+-----------
+
+The 11-bit epoch took a frame on the other channel exactly a multiple of 2048 cycles after the
+stored copy, with the same slot and cycle, for the second copy (C3 above). Release 1.2 fixes this
+with an age sweep and a clear of header word 3 after a clk_sys reset, as the specification
+describes under Message handler, Ownership. Each version of the fix was read against the
+requirements and the specification by a reviewer who had no part in it, and its cases were run on
+a unit testbench of the message handler. The rows give what the reviews found and where it went.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A sweep that read a header word 3 the host never wrote got an unknown age in four-state
+       simulation, stayed in its write state and held off host writes to the message RAM.
+     - serious
+     - The handler writes 0 to word 3 of every buffer after a clk_sys reset, and the sweep's write
+       never depends on the word it read.
+     - ``duplicates/sys_reset_clears_word3``; the own four-state reset check on the patched RTL
+   * - E2
+     - A copy stored before a clk_sys reset still matched the other channel's copy of the same slot
+       and cycle once the restarted epoch reached its value again, 64 cycles later in the case run.
+     - serious
+     - The clear after a clk_sys reset removes every copy; the specification states that such a
+       copy never counts.
+     - ``duplicates/sys_reset_between_copies``
+   * - E3
+     - A host write of word 3 between the sweep's read and its write was undone by the write-back,
+       so a copy that the host had cleared still dropped the other channel's frame.
+     - serious
+     - The sweep watches the write lane from its read on and leaves the word alone when another
+       writer changed it. The marking of error and null frames keeps the hazard of release 1.1,
+       which the interface states.
+     - unit testbench of the handler (12 write times); not in the top-level testbench
+   * - E4
+     - The clear after reset waited for clk_smp to leave reset, so it could overwrite the host's
+       set-up of word 3 at a time the host could not know.
+     - moderate
+     - The clear runs on clk_sys alone, right after ``rst_sys_n`` rises, and the interface gives
+       its length (about 260 cycles).
+     - ``duplicates/sys_reset_clears_word3``
+   * - E5
+     - Bit 18 of word 3 no longer stays set while the frame stays in the buffer, and the counters
+       now include the sweep, which the specification and the interface did not say.
+     - minor
+     - Both documents state it; the testbench's buffer check expects it.
+     - ``epoch_alias`` (bit 18 by age), the long runs of ``make eco-long-runs``
+
+An exact filter with one register per buffer, marked at each store and cleared in turn at the cycle
+starts, was reviewed too and found correct, but its 1,451 cells and 1,734 nets could not be routed
+into the message handler's channel between the message RAM banks of release 1.1 (run r17).
 
 Mutants that survive
 --------------------

@@ -6,6 +6,20 @@ ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, final netlist, SPEF for each corner
 both modes and the pass-through pin order. ``make handoff`` writes them to
 ``build/frcc/handoff/``. The ports, registers and their behaviour are given in the FRCC interface.
 
+Release 1.2
+-----------
+
+Release 1.2 is the database of release 1.1 with the message handler's duplicate filter fixed by a
+functional ECO. Its abstract and pin order are those of release 1.1, byte for byte (``make
+eco-handoff`` compares them), so a top built on release 1.1 takes it without a change of floorplan
+or pins. Its views are written to ``build/eco/handoff/``. As software sees it, the other channel's
+copy of the same slot and cycle is dropped only when it comes within two cycles of the stored copy,
+at any distance from earlier copies, and never after a clk_sys reset. Bit 18 of header word 3 is
+cleared by the handler 1024 to 1151 cycles after a frame is stored, and word 3 of every buffer is
+written 0 by the handler in the first 260 clk_sys cycles or so after ``rst_sys_n`` rises, during
+which the host should not write it. The FRCC interface gives the details under the message RAM's
+address map.
+
 Pass-through pins
 -----------------
 

@@ -178,6 +178,17 @@ Address map
 
 Header words of buffers at or above ``BUFFER_COUNT`` read as zero and refuse writes.
 
+Header word 3 is the handler's record of the stored frame. Its bit 18 (stored frame valid) is set
+when a frame is stored and cleared by the handler 1024 to 1151 cycles later, so software should
+take new data from ND and not from bit 18. Within two cycles of a stored copy the other channel's
+copy of the same slot and cycle is dropped without a flag, however long after the copy before it
+came, and a copy stored before a clk_sys reset never causes a drop. For about 260 clk_sys cycles
+after ``rst_sys_n`` rises the handler writes 0 to header word 3 of every buffer, and a host write
+of word 3 in that time can be lost. At any other time the age sweep keeps a host write that lands
+between its read and its write. The marking of an error or null frame rewrites word 3 from a read
+made before it and can still undo such a host write, as in release 1.1, so word 3 is best written
+in the config state.
+
 Registers
 ~~~~~~~~~
 
@@ -285,7 +296,9 @@ space is not written and reads as zero.
 and each FIFO word or transmit event taken without a RAM write. ``HANDLER_BUSY`` counts the cycles
 in which a host RAM access is pending, a receive job is active or its FIFO shows a word, or a
 transmit job has an event, a header read or a payload fetch to make. A transmit job that waits only
-for its crossing does not count as busy. Both counters are 32 bits and wrap.
+for its crossing does not count as busy. Both counters are 32 bits and wrap. The handler's age
+sweep adds two message RAM moves and a few busy cycles at each cycle start, and the clear after a
+clk_sys reset 128 writes.
 
 ``IRQ_STATUS`` bit 0 is set by any change of the state that ``POC_STATUS`` shows (15 included), so
 it is set when the status first becomes known after a reset. Bit 1 is set by a rising

@@ -549,7 +549,7 @@ payload in one 1536-word space at each buffer's data pointer (bank ``1 + pointer
      - channel of the stored frame (0 for A)
    * - 3
      - 18
-     - stored frame valid
+     - stored frame valid; cleared by the age sweep once the copy is 1024 or more cycles old
    * - 3
      - 19
      - last frame of this buffer's slot had an error
@@ -583,9 +583,24 @@ message lost (ML), and two pending bits, one for each channel.
   and ML is set, so the host reads a consistent frame until it clears ND.
 - For a buffer set for both channels, the first valid copy of a slot and cycle is stored and the
   second is dropped without a flag. A copy counts as the second only when the stored frame came
-  on the other channel with the same slot and cycle, and was stored less than two cycles before
-  (by the epoch in header word 3). A frame of the same slot and cycle 64 or more cycles later is
-  therefore stored.
+  on the other channel with the same slot and cycle, has bit 18 of header word 3 set, and was
+  stored less than two cycles before. This holds for any gap: a frame of the same slot and cycle
+  2 or more cycles later is stored, 2048 and 4096 cycles later included. The age is counted in
+  cycle starts seen on clk_sys, by the epoch in header word 3. Copies stored before a clk_sys reset
+  never count, because the reset clears word 3 (below).
+
+The epoch has 11 bits, so on its own it would take a copy exactly 2048 cycles old for a recent one.
+An age sweep keeps such a copy from counting. At each cycle start channel A's receive job, once it
+is idle and its FIFO is empty, reads header word 3 of buffer ``epoch mod 128`` and writes it back
+unchanged but for bit 18, which it clears when the copy is 1024 or more cycles old. Each buffer is
+visited every 128 cycles, so a copy loses bit 18 between 1024 and 1151 cycles after it was stored,
+long before the epoch comes round to it again. A visit that finds the job busy across two cycle
+starts is skipped, which eight skips in a row of the same buffer would need to matter; the handler
+empties a FIFO within every frame. The sweep runs through the marking states and their claim, sets
+no status bit, and leaves word 3 as it is when another writer changed it after the sweep's read.
+After a clk_sys reset channel A's job writes 0 to header word 3 of all 128 buffers before either
+job takes a frame, which takes about 260 clk_sys cycles. The sweep and the clear cost 13 registers
+and about 390 cells in synthesis (run r17).
 
 Receive
 ~~~~~~~
@@ -722,7 +737,8 @@ configuration registers.
      - the handler, the host registers, the buffer status and the pass-through are cleared; the
        crossings are cleared on both sides; the engine sees no answers, so owned static slots send
        null frames and other slots stay silent; the status copy reads unknown until the engine
-       sends it again
+       sends it again; the handler then clears header word 3 of every buffer before it takes a
+       frame
    * - rst_smp_n
      - asynchronous, through ``reset_sync``
      - the codecs and the engine return to config with TxEN released; both FIFOs and all crossings

@@ -153,3 +153,12 @@ commands and what followed from it.
      - 0
      - clean
      - 0.459
+   * - `r17 <r17-functional-eco.rst>`_
+     - c082ee8 (flow), patches in ``eco/``
+     - functional ECO on release 1.1's database, whole sign-off of both releases, release 1.2
+     - +0.476
+     - 0.00
+     - +0.070 (shift, ff)
+     - 4,066 on the ECO's new nets, routed clean
+     - router clean; deck of the sign-off not ended at the record
+     - 0.473
