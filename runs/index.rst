@@ -160,5 +160,5 @@ commands and what followed from it.
      - 0.00
      - +0.070 (shift, ff)
      - 4,066 on the ECO's new nets, routed clean
-     - router clean; deck of the sign-off not ended at the record
+     - clean
      - 0.473

@@ -166,6 +166,18 @@ run in the project's tree with ``--record`` on a copy of the clone's ``build/eco
    PASS  lvs          12 of 12 items passed
    FAIL  rtl          5 of 6 items passed
            fail registers: 3 of 7697 registers' next states differ from the RTL: (the same three)
+   PASS  drc          3 of 3 items passed, 2200 s
+   FAIL  goals        5 of 7 items passed
+           fail cells_moved: 1 (at most 0)
+           fail nets_rerouted: 12277 (at most 12000)
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL frcc_eco (not signed off): 26 passed; failed: equiv, rtl, clocks, goals
+
+The ECO's figures: 2,961 cells added, 694 removed, 4 resized, 1 moved (a clock leaf driver made
+stronger and legalized), 12,277 nets routed again. Power 70.12 mW (release 1.1: 69.95), IR drop
+0.153 % (2.7 mV), both estimates that rest on the SRAMs' typical views; coverage 97.01 % of lines and
+95.67 % of branches, mutants 90 % and 90 %; port registers within 0.399 ns of their mean; wire length
+2.886 m (release 1.1: 2.665 m); handler cycles per word 1.423 (1.414).
 
 .. list-table:: Before and after, worst slack of the sign-off's timing tables in ns (ss / tt / ff)
    :header-rows: 1
@@ -212,8 +224,8 @@ What failed and what went unchecked
 - Register clock slew: the leaf of the sweep's new registers reads 205.55 ps at tt; the repair pass
   made four leaf drivers stronger, not enough.
 - Utilization 46.7 %, against 45 % within half a point.
-- The sign-off's DRC of this layout and its goals and record checks had not ended when this record
-  was written; the ECO's detailed routes ended without a router violation.
+- Goals: one released cell moved (a clock driver made stronger) and 12,277 nets were routed again
+  against 12,000.
 - The own checks of the ECO's layout (scan shift along ``build/eco/layout/chains.csv``, four-state
   reset, clock report, hold area and classes) ran in the clean clone after the sign-off; their
   results are not in this record.

@@ -15,7 +15,7 @@ copy of a slot and cycle, exactly 2048 cycles after the stored copy, be dropped;
 clears bit 18 of every copy 1024 or more cycles old, and a clk_sys reset clears word 3 of every
 buffer. The frozen RTL, testbench, model and layout scripts are unchanged, so `make` still rebuilds
 release 1.1 byte for byte; the fix is the four patches in `eco/`, which `make eco` applies to a copy,
-synthesizes with the frozen script and brings into the released database. `make signoff` from a clean checkout of commit c082ee8 (run r17) rebuilt release 1.1 (SIGNOFF PASS, every own check passing) and then release 1.2. Release 1.2 is **not signed off**: its sign-off passes the bench, gate simulation of both netlists, coverage, mutants, setup and hold in both modes at every corner, electrical limits, antennas, the frozen table, placement, routing, power, IR drop and LVS, and fails the equivalence and RTL comparisons on three status-changed bits that the ECO got wrong, and the register clock slew on the leaf that took the new registers; its utilization is 46.7 %. These are rows of `signoff/pending`.
+synthesizes with the frozen script and brings into the released database. `make signoff` from a clean checkout of commit c082ee8 (run r17) rebuilt release 1.1 (SIGNOFF PASS, every own check passing) and then release 1.2. Release 1.2 is **not signed off**: its sign-off passes the bench, gate simulation of both netlists, coverage, mutants, setup and hold in both modes at every corner, electrical limits, antennas, the frozen table, placement, routing, power, IR drop, DRC and LVS, and fails the equivalence and RTL comparisons on three status-changed bits that the ECO got wrong, and the register clock slew on the leaf that took the new registers; its utilization is 46.7 %. These are rows of `signoff/pending`.
 
 The figures below are release 1.1's (run r16) unless a row names r17; the ECO's own figures, the
 before-and-after table and what went unchecked are in `runs/r17-functional-eco.rst`.
@@ -37,7 +37,9 @@ Release 1.2 on the ECO's layout, sign-off of run r17 (worst slack of the sign-of
 | utilization | 45 % within half a point | 46.7 % (pending) | own script |
 | equivalence with the patched RTL | every register | 3 of 7,697 differ (pending) | sign-off |
 | bench, gate simulation, coverage, mutants of the patched copy | pass | pass | sign-off |
-| antennas, routing, grid, IR drop, LVS, frozen table | pass | pass | sign-off |
+| antennas, routing, grid, DRC, LVS, frozen table | pass | pass | sign-off |
+| static IR drop per rail | <= 3 % | 0.153 % at 70.1 mW (estimate) | sign-off |
+| ECO goals: cells added, removed, moved; nets routed again | 3,400, 750, 0, 12,000 | 2,961, 694, 1, 12,277 (moved and rerouted pending) | sign-off |
 | size | | 30,627 synthesized cells (release 1.1: 30,248) | synthesis |
 
 Release 1.1, run r16:
@@ -84,7 +86,7 @@ clock report, hold-buffer area, hold closure by endpoint class, utilization and 
 Release 1.2 (run r17): the fix is closed in RTL. The new `duplicates` run and the alias case at
 2048 and 4096 cycles fail on the frozen RTL and pass on the patched copy, with the whole bench of
 the sign-off (design and bench checks of `signoff/frcc_eco.toml`) and in CI; three versions of the
-fix were reviewed (the review table's release 1.2 section). The ECO is built by `make eco` from committed files and routed without a violation; the sign-off of `signoff/frcc_eco.toml` on it (run r17) passes the bench, gate simulation, coverage and mutants of the patched copy, setup and hold in both modes at every corner, slew, load and fanout, antennas, placement, routing, the supply grid, power, IR drop and LVS, and its frozen table (ports, pins, pin order, outline, placement and clock tree of release 1.1 kept, met5 untouched). The pin order and the LEF abstract equal release 1.1's but for the antenna figures of 27 AHB input pins.
+fix were reviewed (the review table's release 1.2 section). The ECO is built by `make eco` from committed files and routed without a violation; the sign-off of `signoff/frcc_eco.toml` on it (run r17) passes the bench, gate simulation, coverage and mutants of the patched copy, setup and hold in both modes at every corner, slew, load and fanout, antennas, placement, routing, the supply grid, power, IR drop, DRC and LVS, and its frozen table (ports, pins, pin order, outline, placement and clock tree of release 1.1 kept, met5 untouched). The pin order and the LEF abstract equal release 1.1's but for the antenna figures of 27 AHB input pins.
 
 Open for release 1.2, in `signoff/pending` or below:
 
@@ -121,7 +123,7 @@ The landed repository carries no tags; each release is named by its commit.
 |---|---|---|---|---|
 | 1.0 | b2a832f (layout flow of 1207652) | r12 | SIGNOFF PASS, 29 passed; three own targets in `signoff/pending` (clk_smp and clk_sys insertion, utilization) | `git checkout b2a832f`, then `make signoff`: the flow is unchanged from 1207652, whose clean-checkout run gave the final DEF of r12 (sha256 starting 84d7e4b3) |
 | 1.1 | fa7365b, with the documents of the commit that carries this table | r16 | SIGNOFF PASS, 29 passed; every own check passes; `signoff/pending` empty | `git checkout fa7365b`, then `make signoff` (run r16, 53 minutes); `make signoff-base` at any later commit rebuilds the same database (r17) |
-| 1.2 | c082ee8, with the documents of the commit that carries this table | r17 | not signed off: SIGNOFF FAIL on equiv, rtl (three registers) and clocks (register clock slew), all in `signoff/pending`; utilization 46.7 % pending | `make signoff` from a clean checkout builds release 1.1 and then the ECO (run r17) |
+| 1.2 | c082ee8, with the documents of the commit that carries this table | r17 | not signed off: SIGNOFF FAIL on equiv, rtl (three registers), clocks (register clock slew) and two ECO goals, all in `signoff/pending`; utilization 46.7 % pending | `make signoff` from a clean checkout builds release 1.1 and then the ECO (run r17) |
 
 Release 1.1 changes only the layout flow, its reports and the documents: the RTL, the constraints'
 budgets and the testbench are those of 1.0. Its exit criteria and their evidence:
