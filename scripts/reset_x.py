@@ -29,7 +29,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
 
-    root = Path(args.design).resolve().parent
+    # design.json names its files from the project's root, where the check runs
+    root = Path.cwd()
     try:
         design = json.load(open(args.design))
         sources = [root / name for name in design["files"]]
