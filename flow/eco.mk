@@ -1,5 +1,5 @@
 # functional ECO on the released database: the patches in eco/ change a copy of the frozen sources,
-# the frozen synthesis script maps the copy, and the database of release 1.1 takes the changed cones
+# the frozen synthesis script maps the copy, and the database of release 1.1 takes on its netlist
 ECO_DIR := build/eco
 ECO_SOURCE := $(ECO_DIR)/src
 ECO_DESIGN := $(ECO_DIR)/design.json
@@ -15,19 +15,20 @@ ECO_START_DIR := $(LAYOUT_DIR)
 ECO_START_FILES := $(ECO_START_DIR)/9_final.odb $(ECO_START_DIR)/9_final.def $(ECO_START_DIR)/9_final.v \
   $(ECO_START_DIR)/chains.csv
 
-# a new register becomes the scan flop of the same drive and reset
-ECO_SCAN_MAP := "sky130_fd_sc_hd__df(r|s|x)tp_([0-9]+)=sky130_fd_sc_hd__sdf\1tp_\2"
+# a new register becomes the scan flop of the same drive and reset (Tcl regular expression and substitution)
+export ECO_SCAN_PLAIN := ^sky130_fd_sc_hd__df([rsx])tp_([0-9]+)$$
+export ECO_SCAN_FLOP := sky130_fd_sc_hd__sdf\1tp_\2
 
 eco_run = sh -c '$(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }'
 ECO_ENV = env LAYOUT_DIR=$(ECO_LAYOUT)
 
-.PHONY: eco eco-source eco-synth eco-patch eco-layout eco-function
+.PHONY: eco eco-source eco-synth eco-target eco-layout eco-function
 
 eco-source:
 	$(STAGE) $(ECO_DIR)/source.sha256 --in scripts/eco_source.py $(ECO_PATCHES) rtl tb model design.json \
 	  --out $(ECO_DESIGN) -- python3 scripts/eco_source.py --patches $(ECO_PATCHES) --out $(ECO_SOURCE) --design $(ECO_DESIGN)
 	@test -f $(ECO_DIR)/frozen.toml || python3 scripts/eco_frozen.py --provisional --start $(LAYOUT_DIR)/9_final.def \
-	  --patch none --out $(ECO_DIR)/frozen.toml
+	  --out $(ECO_DIR)/frozen.toml
 
 eco-synth: kit eco-source
 	@mkdir -p $(ECO_SYNTH_DIR)
@@ -39,28 +40,29 @@ eco-synth: kit eco-source
 	  --out $(ECO_NETLIST) \
 	  -- $(SYNTH_RUN) $(ECO_SYNTH_DIR) $(ECO_SYNTH_DIR)/files.f $(SYNTH_SDC) $(KIT)
 
-# the database edits, with the scan chain table that the new registers join
-eco-patch: eco-synth $(ECO_START_FILES)
+# the target of the netlist update: the patched copy's netlist with the released layout's scan
+eco-target: eco-synth $(ECO_START_FILES)
 	@mkdir -p $(ECO_LAYOUT)
-	$(STAGE) $(ECO_LAYOUT)/patch.sha256 \
-	  --in flow/eco_patch.py $(ECO_START_FILES) $(ECO_NETLIST) $(CELL_LIB) $(KIT_LIBS) \
-	  --out $(ECO_LAYOUT)/patch.tcl $(ECO_LAYOUT)/patch.json $(ECO_LAYOUT)/chains.csv \
-	  -- $(call eco_run,python3 flow/eco_patch.py --layout $(ECO_START_DIR)/9_final.v --def $(ECO_START_DIR)/9_final.def \
-	  --synth $(ECO_NETLIST) --lib $(CELL_LIB) --macro-lib $(KIT_LIBS) --scan-map $(ECO_SCAN_MAP) \
-	  --chains $(ECO_START_DIR)/chains.csv --chains-out $(ECO_LAYOUT)/chains.csv --neutral $(ECO_NEUTRAL) \
-	  --new-cones $(ECO_NEW_CONES) \
-	  --tcl $(ECO_LAYOUT)/patch.tcl --summary $(ECO_LAYOUT)/patch.json,$(ECO_LAYOUT)/patch.log)
-	@tail -n 1 $(ECO_LAYOUT)/patch.log
+	$(STAGE) $(ECO_LAYOUT)/target.sha256 \
+	  --in flow/eco_target.py flow/eco_patch.py $(ECO_START_DIR)/9_final.v $(ECO_NETLIST) $(CELL_LIB) $(KIT_LIBS) \
+	  --out $(ECO_LAYOUT)/target.v $(ECO_LAYOUT)/target.json \
+	  -- $(call eco_run,python3 flow/eco_target.py --layout $(ECO_START_DIR)/9_final.v --synth $(ECO_NETLIST) \
+	  --lib $(CELL_LIB) --macro-lib $(KIT_LIBS) --out $(ECO_LAYOUT)/target.v --summary $(ECO_LAYOUT)/target.json,$(ECO_LAYOUT)/target.log)
+	@tail -n 1 $(ECO_LAYOUT)/target.log
 
-# the patch on the database, then the frozen flow's own ECO passes, fill and views
+# the netlist update on the database, then the frozen flow's own ECO passes, fill and views
 ECO_STAGE_INPUTS := $(SCENE_VIEWS) flow/setup.tcl flow/scenes.tcl flow/pin_contacts.tcl
 
-eco-layout: eco-patch
+eco-layout: eco-target
 	$(STAGE) $(ECO_LAYOUT)/8_functional.sha256 \
-	  --in flow/eco_functional.tcl $(ECO_LAYOUT)/patch.tcl $(ECO_START_DIR)/9_final.odb $(ECO_STAGE_INPUTS) \
-	  --out $(ECO_LAYOUT)/8_functional.odb \
-	  -- $(call eco_run,$(ECO_ENV) ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY) ECO_START=$(ECO_START_DIR)/9_final.odb ECO_PATCH=$(ECO_LAYOUT)/patch.tcl \
+	  --in flow/eco_functional.tcl $(ECO_UPDATE_HOOK) $(ECO_LAYOUT)/target.v $(ECO_START_DIR)/9_final.odb $(ECO_STAGE_INPUTS) \
+	  --out $(ECO_LAYOUT)/8_functional.odb $(ECO_LAYOUT)/reports/8_functional_cells.txt $(ECO_LAYOUT)/reports/chain_insertions.txt \
+	  -- $(call eco_run,$(ECO_ENV) ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY) ECO_START=$(ECO_START_DIR)/9_final.odb ECO_TARGET=$(ECO_LAYOUT)/target.v \
 	  ECO_OUTPUT=8_functional $(PNR) flow/eco_functional.tcl,$(ECO_LAYOUT)/8_functional.log)
+	$(STAGE) $(ECO_LAYOUT)/chains.sha256 --in flow/eco_chains.py $(ECO_START_DIR)/chains.csv $(ECO_LAYOUT)/reports/chain_insertions.txt \
+	  --out $(ECO_LAYOUT)/chains.csv \
+	  -- python3 flow/eco_chains.py --chains $(ECO_START_DIR)/chains.csv --insertions $(ECO_LAYOUT)/reports/chain_insertions.txt \
+	  --out $(ECO_LAYOUT)/chains.csv
 	$(STAGE) $(ECO_LAYOUT)/antenna_pins.sha256 --in flow/antenna_check.tcl $(ECO_LAYOUT)/8_functional.odb \
 	  --out $(ECO_LAYOUT)/antenna_pins.txt \
 	  -- $(call eco_run,env ANTENNA_DEF=$(ECO_LAYOUT)/8_functional.def ANTENNA_PINS=$(ECO_LAYOUT)/antenna_pins.txt \
@@ -86,13 +88,13 @@ eco-layout: eco-patch
 	  -- $(PYTHON) flow/gds.py --def $(ECO_LAYOUT)/9_final.def --tech $(LAYOUT_TECH) --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
 	  --cells $(CELL_GDS) $(MACRO_GDS) --out $(ECO_LAYOUT)/$(DESIGN_NAME).gds
 
-# the exceptions of the sign-off's [frozen] table follow from the patch and the repairs, so the table is
+# the exceptions of the sign-off's [frozen] table follow from the netlist update and the repairs, so the table is
 # written with the build; before it, a provisional one serves the design and bench checks
 ECO_FROZEN := $(ECO_DIR)/frozen.toml
 
 eco: eco-layout
 	@for file in pins.csv pin_order.csv 6_clock_tree_unrepaired.odb; do cp $(ECO_START_DIR)/$$file $(ECO_LAYOUT)/$$file; done
-	python3 scripts/eco_frozen.py --patch $(ECO_LAYOUT)/patch.json --start $(ECO_START_DIR)/9_final.def \
+	python3 scripts/eco_frozen.py --changes $(ECO_LAYOUT)/reports/8_functional_cells.txt --start $(ECO_START_DIR)/9_final.def \
 	  --repairs $(ECO_LAYOUT)/reports/8_eco.txt $(ECO_LAYOUT)/reports/8_eco_antenna.txt --out $(ECO_FROZEN)
 
 # the hand-off views, the sign-off and the own checks of the ECO's database; the files that the ECO built
@@ -123,7 +125,7 @@ eco-handoff:
 # the ECO's cells over the released layout
 eco-picture: $(ECO_LAYOUT)/9_final.def
 	python3 scripts/eco_picture.py --def $(ECO_LAYOUT)/9_final.def --lef $(KIT_LEFS) \
-	  --registers $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["registers_added"]))' $(ECO_LAYOUT)/patch.json) \
+	  --registers $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["registers_added"]))' $(ECO_LAYOUT)/target.json) \
 	  --convert $(IMAGE_CONVERT) --out $(ECO_LAYOUT)/$(DESIGN_NAME)_eco.png
 
 eco-checks:

@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 read_modes {func shift} 1
 set start_names [dict create]
 foreach inst [$block getInsts] {
-  dict set start_names [$inst getName] 1
+  dict set start_names [$inst getName] [[$inst getMaster] getName]
 }
 set reports $::env(LAYOUT_DIR)/reports
 file mkdir $reports
@@ -30,10 +30,24 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
 }
 global_route -start_incremental
 
-# edits of the patch, each naming the nets whose pins change
+# the nets by their pins before the edits, so that the nets whose pins change are routed again
 set touched [dict create]
 set new_cells [dict create]
 set locked {}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
 
 proc find_inst {name} {
   set inst [$::block findInst $name]
@@ -57,71 +71,129 @@ proc touch {net} {
   }
 }
 
-proc eco_cell {name master} {
-  set cell [$::db findMaster $master]
-  if {$cell eq "NULL"} {
-    error "eco: no master $master"
+# the design takes on the target netlist: the patched RTL's synthesized netlist with the layout's scan
+source $::env(ECO_UPDATE_HOOK)
+set update_nets [eco_update_netlist $::env(ECO_TARGET)]
+set removed_cells {}
+set now_names [dict create]
+foreach inst [$block getInsts] {
+  dict set now_names [$inst getName] 1
+  if {![dict exists $start_names [$inst getName]]} {
+    dict set new_cells [$inst getName] 1
   }
-  odb::dbInst_create $::block $cell $name
-  dict set ::new_cells $name 1
 }
-
-proc eco_net {name} {
-  odb::dbNet_create $::block $name
-}
-
-proc eco_connect {inst_name pin net_name} {
-  set iterm [[find_inst $inst_name] findITerm $pin]
-  if {$iterm eq "NULL"} {
-    error "eco: no pin $inst_name/$pin"
+dict for {name master} $start_names {
+  if {![dict exists $now_names $name] && $master ni $::env(FILL_CELLS)} {
+    lappend removed_cells $name
   }
-  set net [find_net $net_name]
-  $iterm connect $net
-  touch $net
 }
+puts "eco: the netlist update changed $update_nets nets, added [dict size $new_cells] cells and removed [llength $removed_cells]"
 
-proc eco_rewire {inst_name pin net_name} {
-  set iterm [[find_inst $inst_name] findITerm $pin]
-  touch [$iterm getNet]
-  $iterm disconnect
-  set net [find_net $net_name]
-  $iterm connect $net
-  touch $net
-}
-
-proc eco_remove {name} {
-  set inst [find_inst $name]
+# a new register becomes the scan flop of the same drive and reset, in the same place
+set new_registers {}
+dict for {name value} $new_cells {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  if {![regexp $::env(ECO_SCAN_PLAIN) $master]} {
+    continue
+  }
+  set scan_master [regsub $::env(ECO_SCAN_PLAIN) $master $::env(ECO_SCAN_FLOP)]
+  if {[$db findMaster $scan_master] eq "NULL"} {
+    error "eco: no scan flop $scan_master for $name"
+  }
+  set connections {}
   foreach iterm [$inst getITerms] {
-    touch [$iterm getNet]
+    if {[$iterm getNet] ne "NULL"} {
+      lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+    }
   }
+  lassign [$inst getLocation] x y
   odb::dbInst_destroy $inst
-}
-
-proc eco_place {name x y} {
-  set inst [find_inst $name]
+  set inst [odb::dbInst_create $block [$db findMaster $scan_master] $name]
+  foreach {pin net} $connections {
+    [$inst findITerm $pin] connect $net
+  }
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  lappend new_registers $name
 }
 
-# a new register joins the scan chain ahead of its peer and takes the peer's clock leaf and scan enable
-proc eco_register {name peer_name} {
-  set inst [find_inst $name]
-  set peer [find_inst $peer_name]
-  foreach pin {CLK SCE} {
-    set net [[$peer findITerm $pin] getNet]
-    [$inst findITerm $pin] connect $net
-    touch $net
+# each new register joins a scan chain ahead of the nearest register of the same clock tree and takes
+# its scan enable; the clock tree's root is found through its buffers
+proc clock_root {net} {
+  set inverted 0
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {__(clk)?(buf|inv)_[0-9]+$} [[$driver getMaster] getName] -> clock kind]} {
+      return "[$net getName] $inverted"
+    }
+    if {$kind eq "inv"} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [[$driver findITerm A] getNet]
   }
+}
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set roots [dict create]
+set chain_registers [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $new_cells [$inst getName]]} {
+    continue
+  }
+  set scan_in [$inst findITerm SCD]
+  set clock [$inst findITerm CLK]
+  if {$scan_in eq "NULL" || $clock eq "NULL" || [$scan_in getNet] eq "NULL" || [$clock getNet] eq "NULL"} {
+    continue
+  }
+  set clock_net [[$clock getNet] getName]
+  if {![dict exists $roots $clock_net]} {
+    dict set roots $clock_net [clock_root [$clock getNet]]
+  }
+  dict lappend chain_registers [dict get $roots $clock_net] $inst
+}
+set insertions [open $reports/chain_insertions.txt w]
+foreach name $new_registers {
+  set inst [find_inst $name]
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  if {![dict exists $chain_registers $root]} {
+    error "eco: no register on a scan chain shares the clock tree of $name ($root)"
+  }
+  lassign [centre $inst] x y
+  set peer ""
+  set best ""
+  foreach other [dict get $chain_registers $root] {
+    lassign [centre $other] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set peer $other
+    }
+  }
+  set scan_enable [[$peer findITerm SCE] getNet]
+  [$inst findITerm SCE] connect $scan_enable
+  touch $scan_enable
   set scan_in [[$peer findITerm SCD] getNet]
   [$inst findITerm SCD] connect $scan_in
   touch $scan_in
   set output [[$inst findITerm Q] getNet]
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create $block "${name}_scan_q"]
+    [$inst findITerm Q] connect $output
+  }
   [$peer findITerm SCD] disconnect
   [$peer findITerm SCD] connect $output
   touch $output
+  puts $insertions "[$inst getName] [$peer getName] [format %.2f [expr {$x / 1000.0}]] [format %.2f [expr {$y / 1000.0}]]"
 }
-
-source $::env(ECO_PATCH)
+close $insertions
 
 # nets left with no pins go, with their wires
 set nets_removed 0
@@ -146,15 +218,100 @@ foreach inst [$block getInsts] {
 global_placement -incremental -density $::env(ECO_PLACE_DENSITY) -skip_io
 detailed_placement
 
+# the new registers get clock leaves of their own, so that no leaf of the released trees takes more load:
+# each new register is grouped with the leaf of its clock tree whose driver is nearest, and each group
+# gets a copy of that leaf's driver, fed from the same net one level up and placed among its registers.
+# In r17 the new registers joined released leaves, one 250 um off (205 ps of clock slew at tt), and the
+# repair made four leaf drivers stronger, one of which then moved; a first try of r18 put them on the
+# nearest released leaf, and the repair again made one of those drivers stronger
+set leaves [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set driver ""
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] in {CLK CLK_N}} {
+      incr sinks
+    }
+  }
+  if {$driver ne "" && $sinks > 0 && [regexp {__(clk)?buf_[0-9]+$} [[$driver getMaster] getName]]} {
+    dict set leaves [$net getName] [list [clock_root $net] $driver $sinks]
+  }
+}
+set groups [dict create]
+foreach name $new_registers {
+  set inst [find_inst $name]
+  set iterm [$inst findITerm CLK]
+  set root [clock_root [$iterm getNet]]
+  lassign [centre $inst] x y
+  set best ""
+  set best_distance ""
+  dict for {leaf_name leaf} $leaves {
+    lassign $leaf leaf_root driver sinks
+    if {$leaf_root ne $root} {
+      continue
+    }
+    lassign [centre $driver] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $leaf_name
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no buffered clock leaf shares the clock tree of $name ($root)"
+  }
+  dict lappend groups $best $inst
+}
+set clock_cells {}
+set group_number 0
+dict for {leaf_name members} $groups {
+  incr group_number
+  set driver [lindex [dict get $leaves $leaf_name] 1]
+  set parent [[$driver findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$driver getMaster] "eco_clock_leaf_$group_number"]
+  set net [odb::dbNet_create $block "eco_clock_net_$group_number"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm X] connect $net
+  set sx 0
+  set sy 0
+  foreach inst $members {
+    set clock [$inst findITerm CLK]
+    $clock disconnect
+    $clock connect $net
+    lassign [centre $inst] x y
+    incr sx $x
+    incr sy $y
+    puts "eco: [$inst getName] on the new clock leaf eco_clock_net_$group_number beside $leaf_name"
+  }
+  $buffer setLocation [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]
+  $buffer setPlacementStatus PLACED
+  dict set new_cells [$buffer getName] 1
+  lappend clock_cells [$buffer getName]
+}
+set moved_registers [llength $new_registers]
+
 # slew, load and setup of the new cones on the placement's wire estimates, before they are routed; the
 # released cells keep their size, so the repair buffers and sizes the new cells alone
 estimate_wires
-set start_cells [get_cells -filter "name !~ eco_*"]
-set_dont_touch $start_cells
+set start_cells {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_names [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend start_cells $inst
+  }
+}
 repair_slew_and_load $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_buffer_removal -skip_remap \
   -skip_gate_cloning -skip_pin_swap -skip_placing_again
-unset_dont_touch $start_cells
+foreach inst $start_cells {
+  $inst setDoNotTouch 0
+}
 foreach inst [$block getInsts] {
   if {![dict exists $start_names [$inst getName]] && ![dict exists $new_cells [$inst getName]]} {
     dict set new_cells [$inst getName] 1
@@ -198,7 +355,33 @@ foreach fill $fill_cells {
 global_connect
 check_placement -verbose
 
-# the changed nets are routed again, and no other
+# the changed nets are routed again, and no other: those whose pins differ from the start's
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name 1
+  }
+}
+set cells_file [open $reports/$::env(ECO_OUTPUT)_cells.txt w]
+foreach name [lsort $removed_cells] {
+  puts $cells_file "removed $name"
+}
+foreach name [lsort [dict keys $new_cells]] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    puts $cells_file "added $name [[$inst getMaster] getName]"
+  }
+}
+foreach name $new_registers {
+  puts $cells_file "register $name"
+}
+foreach name $clock_cells {
+  puts $cells_file "clock $name"
+}
+close $cells_file
 dict for {name value} $touched {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -215,8 +398,10 @@ set violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
 close $drc_file
 
 set summary [open $reports/$::env(ECO_OUTPUT).txt w]
-puts $summary "cells added [dict size $new_cells], fill cells kept [expr {$fill_restored}] of [llength $fill_cells],\
-  nets routed again [dict size $touched], nets removed $nets_removed, router violations $violations"
+puts $summary "cells added [dict size $new_cells], cells removed [llength $removed_cells], nets changed by the netlist\
+  update $update_nets, fill cells kept [expr {$fill_restored}] of [llength $fill_cells],\
+  nets routed again [dict size $touched], nets removed $nets_removed, new registers on\
+  [llength $clock_cells] new clock leaves $moved_registers, router violations $violations"
 close $summary
 if {$violations > 0} {
   error "eco: $violations router violations"

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Functional ECO: the database edits that bring a routed netlist to a newly synthesized one.
+"""Functional ECO of run r17: the database edits that bring a routed netlist to a newly synthesized one.
+
+make no longer calls this engine: from run r18 the layout tool's own netlist update brings the
+database to the target of flow/eco_target.py, which uses the netlist reader and Liberty functions here.
 
 Both netlists are simulated on the same random values of their leaves (register and macro outputs,
 input ports), so that every net has a signature however synthesis or the layout's repair built it.

@@ -219,6 +219,14 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       }
     }
   }
+  # and every net whose wires a repair took off without a change of cell (r18: one net of a round
+  # that changed no cell was left open, and the extraction stopped on it)
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      dict set touched [$net getName] $net
+    }
+  }
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

@@ -142,17 +142,12 @@ export MAX_TRANSITION := 0.75
 export ECO_BUFFER_CELL := sky130_fd_sc_hd__buf_4
 # register clock slew at the slow corner, in ns, over which the ECO makes the pin's driver stronger
 export ECO_CLOCK_SLEW := 0.22
-# functional ECO: the value of the registers that a patch adds under which its logic acts as before
-# (an idle sweep), and the density that the cells it adds spread to; at the placer's 0.6 they piled up
-# beside the message handler and the global route overflowed there
-export ECO_NEUTRAL := 0
+# functional ECO: the density that the cells it adds spread to; at the placer's 0.6 they piled up
+# beside the message handler and the global route overflowed there (r17)
 export ECO_PLACE_DENSITY := 0.45
 # setup slack aimed at on the extracted routes of the ECO's repair, in ns; the cones that the patch adds
 # come unrepaired from synthesis and missed by 1.03 ns at ss before this repair (r17)
 export ECO_SETUP_MARGIN := 0.1
-# registers whose inputs take their whole new cone: the substitutions left the status-changed bits with
-# the marking states' old set term, which the equivalence check found wrong in 10 of them (r17)
-export ECO_NEW_CONES := u_handler\.u_buffer_status\.sc
 LAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
 CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 MACRO_GDS_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds

@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
-"""Write the sign-off's [frozen] table of the functional ECO from the patch that it applied.
+"""Write the sign-off's [frozen] table of the functional ECO from the cells that it changed.
 
 The table keeps the start's ports, pins, pin order, outline, placement and clock tree, and the met5
-layer. Its exceptions are exactly the cells that the patch removes and the registers that it adds,
-each listed by name with its reason.
+layer. Its exceptions are exactly the cells that the netlist update removed, the registers that it
+added and their clock leaf drivers (the functional stage's list of changed cells), and the clock
+drivers that a repair made stronger, each listed by name with its reason.
 """
 import argparse
-import json
 import sys
 
 
@@ -20,7 +20,8 @@ def toml_string(text):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--patch", required=True, help="summary of the database edits")
+    parser.add_argument("--changes", help="the functional stage's changed cells: 'removed NAME', 'added NAME MASTER',"
+                        " 'register NAME'")
     parser.add_argument("--start", required=True, help="the released database as DEF")
     parser.add_argument("--repairs", nargs="*", default=[], help="summaries of the ECO's repair passes")
     parser.add_argument("--out", required=True)
@@ -50,23 +51,43 @@ def main():
             if "clock drivers made stronger:" in line:
                 stronger += line.split("clock drivers made stronger:", 1)[1].split()
 
+    if not args.changes:
+        fail("--changes is required")
+    removed = []
+    registers = []
+    clock_cells = []
     try:
-        patch = json.load(open(args.patch))
-        removed = patch["removed"]
-        registers = patch["registers_added"]
-    except (OSError, ValueError, KeyError) as error:
-        fail(f"{args.patch}: {error}")
+        lines = open(args.changes).read().splitlines()
+    except OSError as error:
+        fail(f"{args.changes}: {error}")
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "removed" and len(words) == 2:
+            removed.append(words[1])
+        elif words[0] == "register" and len(words) == 2:
+            registers.append(words[1])
+        elif words[0] == "clock" and len(words) == 2:
+            clock_cells.append(words[1])
+        elif words[0] == "added" and len(words) == 3:
+            continue
+        else:
+            fail(f"{args.changes}:{number}: unparsed line {line!r}")
     if not registers and not removed:
-        fail(f"{args.patch}: the patch adds no register and removes no cell")
+        fail(f"{args.changes}: the ECO adds no register and removes no cell")
 
     lines = ["[frozen]", f"start = {toml_string(args.start)}",
              'keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]',
              'layers = ["met5"]',
              "except = ["]
-    lines.append("  # gates that the new cones leave without loads, removed with any diode on their outputs")
+    lines.append("  # cells that the netlist update removed: gates of the old logic, their buffers and diodes")
     lines += [f"  {toml_string(name)}," for name in removed]
     lines.append("  # registers that the change adds, each on a clock leaf and a scan chain of its clock")
     lines += [f"  {toml_string(name)}," for name in registers]
+    if clock_cells:
+        lines.append("  # clock leaf drivers added for the new registers, copies of a released leaf's driver")
+        lines += [f"  {toml_string(name)}," for name in clock_cells]
     if stronger:
         lines.append("  # clock leaf drivers made stronger by the repair, after the new registers joined their leaves")
         lines += [f"  {toml_string(name)}," for name in sorted(set(stronger))]
@@ -74,8 +95,8 @@ def main():
     lines.append('reason = "release 1.2 is release 1.1 with the duplicate filter fixed by a functional ECO"')
     with open(args.out, "w") as output:
         output.write("\n".join(lines) + "\n")
-    print(f"eco_frozen: {len(removed)} cells removed, {len(registers)} registers added and {len(set(stronger))}"
-          " clock drivers made stronger are excepted")
+    print(f"eco_frozen: {len(removed)} cells removed, {len(registers)} registers and {len(clock_cells)} clock leaf"
+          f" drivers added and {len(set(stronger))} clock drivers made stronger are excepted")
 
 
 if __name__ == "__main__":

@@ -7,18 +7,18 @@ synth = "build/eco/synth/frcc.v"
 def = "build/eco/layout/9_final.def"
 gds = "build/eco/layout/frcc.gds"
 
-# the ECO's own targets, from the patch of run r17 (build/eco/layout/patch.json): 2,269 cells added
-# and 694 removed by the new cones, with up to 1,131 more added by the setup, slew and antenna repairs
-# on the extracted routes (the setup repair of a first pass alone buffered 701 nets); no cell of
-# release 1.1 moves; the patch's 2,965 nets are routed again, and the router may move up to three
-# times as many neighbours out of their way
+# the ECO's own targets, from the netlist update of run r18 (the layout tool's log, ECO-0023): 575 cells
+# come and 222 go, and 1,259 nets get other pins; the repairs on the extracted routes may add up to 625
+# more cells (r17's repairs added 348 to its patch); no cell of release 1.1 moves; the router moved
+# neighbours out of the way of r17's changed nets until 4.14 times as many nets were routed again, so
+# 4.2 times the update's nets may be
 [[goal]]
 figure = "cells_added"
-max = 3400
+max = 1200
 
 [[goal]]
 figure = "cells_removed"
-max = 750
+max = 240
 
 [[goal]]
 figure = "cells_moved"
@@ -26,4 +26,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 12000
+max = 5300
