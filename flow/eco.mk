@@ -51,13 +51,17 @@ eco-target: eco-synth $(ECO_START_FILES)
 	@tail -n 1 $(ECO_LAYOUT)/target.log
 
 # the netlist update on the database, then the frozen flow's own ECO passes, fill and views
+# the repair passes keep the released cells (named in the start's DEF) in size and place, and rename a
+# new cell that takes the name of a released cell that the update removed
+ECO_REPAIR_INPUTS = $(ECO_START_DIR)/9_final.def $(ECO_LAYOUT)/reports/8_functional_cells.txt
+ECO_REPAIR_ENV = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_START_DEF=$(ECO_START_DIR)/9_final.def ECO_CHANGES=$(ECO_LAYOUT)/reports/8_functional_cells.txt
 ECO_STAGE_INPUTS := $(SCENE_VIEWS) flow/setup.tcl flow/scenes.tcl flow/pin_contacts.tcl
 
 eco-layout: eco-target
 	$(STAGE) $(ECO_LAYOUT)/8_functional.sha256 \
 	  --in flow/eco_functional.tcl $(ECO_UPDATE_HOOK) $(ECO_LAYOUT)/target.v $(ECO_START_DIR)/9_final.odb $(ECO_STAGE_INPUTS) \
 	  --out $(ECO_LAYOUT)/8_functional.odb $(ECO_LAYOUT)/reports/8_functional_cells.txt $(ECO_LAYOUT)/reports/chain_insertions.txt \
-	  -- $(call eco_run,$(ECO_ENV) ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY) ECO_START=$(ECO_START_DIR)/9_final.odb ECO_TARGET=$(ECO_LAYOUT)/target.v \
+	  -- $(call eco_run,$(ECO_ENV) ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY) ECO_CLOCK_LEAF_CELL=$(ECO_CLOCK_LEAF_CELL) ECO_START=$(ECO_START_DIR)/9_final.odb ECO_TARGET=$(ECO_LAYOUT)/target.v \
 	  ECO_OUTPUT=8_functional $(PNR) flow/eco_functional.tcl,$(ECO_LAYOUT)/8_functional.log)
 	$(STAGE) $(ECO_LAYOUT)/chains.sha256 --in flow/eco_chains.py $(ECO_START_DIR)/chains.csv $(ECO_LAYOUT)/reports/chain_insertions.txt \
 	  --out $(ECO_LAYOUT)/chains.csv \
@@ -68,16 +72,18 @@ eco-layout: eco-target
 	  -- $(call eco_run,env ANTENNA_DEF=$(ECO_LAYOUT)/8_functional.def ANTENNA_PINS=$(ECO_LAYOUT)/antenna_pins.txt \
 	  ANTENNA_REPORT=$(ECO_LAYOUT)/reports/antenna_check.rpt $(OPENROAD) -no_init -exit flow/antenna_check.tcl,$(ECO_LAYOUT)/antenna_check.log)
 	$(STAGE) $(ECO_LAYOUT)/8_eco.sha256 \
-	  --in flow/eco_repair.tcl $(ECO_LAYOUT)/8_functional.odb $(ECO_LAYOUT)/antenna_pins.txt $(ECO_INPUTS) --out $(ECO_LAYOUT)/8_eco.odb \
-	  -- $(call eco_run,$(ECO_ENV) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_INPUT=8_functional ECO_OUTPUT=8_eco ECO_ANTENNA_PINS=$(ECO_LAYOUT)/antenna_pins.txt \
+	  --in flow/eco_repair.tcl $(ECO_LAYOUT)/8_functional.odb $(ECO_LAYOUT)/antenna_pins.txt $(ECO_REPAIR_INPUTS) $(ECO_INPUTS) \
+	  --out $(ECO_LAYOUT)/8_eco.odb \
+	  -- $(call eco_run,$(ECO_ENV) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_INPUT=8_functional ECO_OUTPUT=8_eco $(ECO_REPAIR_ENV) ECO_ANTENNA_PINS=$(ECO_LAYOUT)/antenna_pins.txt \
 	  $(PNR) flow/eco_repair.tcl,$(ECO_LAYOUT)/8_eco.log)
 	$(STAGE) $(ECO_LAYOUT)/antenna_pins_eco.sha256 --in flow/antenna_check.tcl $(ECO_LAYOUT)/8_eco.odb \
 	  --out $(ECO_LAYOUT)/antenna_pins_eco.txt \
 	  -- $(call eco_run,env ANTENNA_DEF=$(ECO_LAYOUT)/8_eco.def ANTENNA_PINS=$(ECO_LAYOUT)/antenna_pins_eco.txt \
 	  ANTENNA_REPORT=$(ECO_LAYOUT)/reports/antenna_check_eco.rpt $(OPENROAD) -no_init -exit flow/antenna_check.tcl,$(ECO_LAYOUT)/antenna_check_eco.log)
 	$(STAGE) $(ECO_LAYOUT)/8_eco_antenna.sha256 \
-	  --in flow/eco_repair.tcl $(ECO_LAYOUT)/8_eco.odb $(ECO_LAYOUT)/antenna_pins_eco.txt $(ECO_INPUTS) --out $(ECO_LAYOUT)/8_eco_antenna.odb \
-	  -- $(call eco_run,$(ECO_ENV) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_INPUT=8_eco ECO_OUTPUT=8_eco_antenna ECO_ANTENNA_PINS=$(ECO_LAYOUT)/antenna_pins_eco.txt \
+	  --in flow/eco_repair.tcl $(ECO_LAYOUT)/8_eco.odb $(ECO_LAYOUT)/antenna_pins_eco.txt $(ECO_REPAIR_INPUTS) $(ECO_INPUTS) \
+	  --out $(ECO_LAYOUT)/8_eco_antenna.odb \
+	  -- $(call eco_run,$(ECO_ENV) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_INPUT=8_eco ECO_OUTPUT=8_eco_antenna $(ECO_REPAIR_ENV) ECO_ANTENNA_PINS=$(ECO_LAYOUT)/antenna_pins_eco.txt \
 	  $(PNR) flow/eco_repair.tcl,$(ECO_LAYOUT)/8_eco_antenna.log)
 	$(STAGE) $(ECO_LAYOUT)/9_final.sha256 \
 	  --in flow/final.tcl $(ECO_LAYOUT)/8_eco_antenna.odb $(ECO_STAGE_INPUTS) $(EXTRACTION_RULES) \

@@ -218,12 +218,12 @@ foreach inst [$block getInsts] {
 global_placement -incremental -density $::env(ECO_PLACE_DENSITY) -skip_io
 detailed_placement
 
-# the new registers get clock leaves of their own, so that no leaf of the released trees takes more load:
-# each new register is grouped with the leaf of its clock tree whose driver is nearest, and each group
-# gets a copy of that leaf's driver, fed from the same net one level up and placed among its registers.
-# In r17 the new registers joined released leaves, one 250 um off (205 ps of clock slew at tt), and the
-# repair made four leaf drivers stronger, one of which then moved; a first try of r18 put them on the
-# nearest released leaf, and the repair again made one of those drivers stronger
+# the new registers get clock leaves of their own: each new register is grouped with the leaf of its
+# clock tree whose driver is nearest, and each group gets a buffer (ECO_CLOCK_LEAF_CELL) on that leaf,
+# placed among its registers, so that the released leaf takes one pin and no long wire. In r17 the new
+# registers joined released leaves, one 250 um off (205 ps of clock slew at tt), and the repair made
+# four leaf drivers stronger, one of which then moved; in a first run of r18 copies of the leaf drivers
+# fed from one level up clocked the new registers 0.82 ns before the mean of their clock (port skew)
 set leaves [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} {
@@ -271,12 +271,10 @@ set clock_cells {}
 set group_number 0
 dict for {leaf_name members} $groups {
   incr group_number
-  set driver [lindex [dict get $leaves $leaf_name] 1]
-  set parent [[$driver findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$driver getMaster] "eco_clock_leaf_$group_number"]
+  set buffer [odb::dbInst_create $block [$db findMaster $::env(ECO_CLOCK_LEAF_CELL)] "eco_clock_leaf_$group_number"]
   set net [odb::dbNet_create $block "eco_clock_net_$group_number"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
+  [$buffer findITerm A] connect [find_net $leaf_name]
   [$buffer findITerm X] connect $net
   set sx 0
   set sy 0
@@ -287,7 +285,7 @@ dict for {leaf_name members} $groups {
     lassign [centre $inst] x y
     incr sx $x
     incr sy $y
-    puts "eco: [$inst getName] on the new clock leaf eco_clock_net_$group_number beside $leaf_name"
+    puts "eco: [$inst getName] on the new clock leaf eco_clock_net_$group_number under $leaf_name"
   }
   $buffer setLocation [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]
   $buffer setPlacementStatus PLACED
@@ -393,6 +391,17 @@ set blockages [block_unlisted_contacts]
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $reports/$::env(ECO_OUTPUT)_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
 release_unlisted_contacts $blockages
+# a cell that the router adds under the name of a released cell that the update removed (a diode of its
+# antenna cure, r18) is renamed, so that no released name stands elsewhere
+set renamed 0
+foreach name $removed_cells {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst rename "eco_renamed_$name"
+    incr renamed
+  }
+}
+puts "eco: $renamed cells renamed that had a removed released cell's name"
 set drc_file [open $reports/$::env(ECO_OUTPUT)_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
 close $drc_file

@@ -82,8 +82,67 @@ proc slew_violators {limit} {
   return [lsort -unique $violators]
 }
 
-# cells of the released database keep their size, so that the repair's buffers alone move nothing
-set start_cells [get_cells -filter "name !~ eco_*"]
+# cells of the released database keep their size and their place: they are named in its DEF, and are
+# held (dont_touch) and locked through each round, since the repairs' own legalization of their buffers
+# moved two of them by a site or two (r18); without a start DEF (the frozen flow's own use of this
+# script has none) every cell not named eco_* counts as released
+set released [dict create]
+if {[info exists ::env(ECO_START_DEF)] && $::env(ECO_START_DEF) ne ""} {
+  set def [open $::env(ECO_START_DEF)]
+  set in_components 0
+  while {[gets $def line] >= 0} {
+    if {[string match "COMPONENTS *" $line]} {
+      set in_components 1
+    } elseif {[string match "END COMPONENTS*" $line]} {
+      break
+    } elseif {$in_components && [regexp {^\s*- (\S+) (\S+)} $line -> name master] && $master ni $::env(FILL_CELLS)} {
+      dict set released $name $master
+    }
+  }
+  close $def
+  if {[dict size $released] == 0} {
+    error "eco: no cells read from $::env(ECO_START_DEF)"
+  }
+}
+set start_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict size $released] > 0 ? [dict exists $released $name] : ![string match eco_* $name]} {
+    lappend start_cells $inst
+  }
+}
+proc hold_released {hold} {
+  foreach inst $::start_cells {
+    $inst setDoNotTouch $hold
+    if {[$inst getPlacementStatus] in {PLACED LOCKED}} {
+      $inst setPlacementStatus [expr {$hold ? "LOCKED" : "PLACED"}]
+    }
+  }
+}
+
+# a cell that the router or a repair adds under the name of a released cell that the ECO removed
+# (a diode of the router's antenna cure, say) is renamed, so that no released name stands elsewhere
+set removed_names {}
+if {[info exists ::env(ECO_CHANGES)] && $::env(ECO_CHANGES) ne ""} {
+  set changes [open $::env(ECO_CHANGES)]
+  foreach line [split [read $changes] "\n"] {
+    if {[lindex $line 0] eq "removed"} {
+      lappend removed_names [lindex $line 1]
+    }
+  }
+  close $changes
+}
+proc rename_reused {} {
+  set count 0
+  foreach name $::removed_names {
+    set inst [$::block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst rename "eco_renamed_$name"
+      incr count
+    }
+  }
+  return $count
+}
 
 set margin_limit [expr {$::env(MAX_TRANSITION) * (100.0 - $::env(ECO_SLEW_MARGIN)) / 100.0}]
 set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]
@@ -93,14 +152,17 @@ set slew_index 0
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   global_route -start_incremental
   set before [cell_state $block]
+  hold_released 1
 
   # slew on the wires as routed; only the nets of pins within the margin of their limit may change,
   # so that the rest of the routed design stays as it is
   extract_slow $reports/$::env(ECO_OUTPUT)_slow_$round.spef
   set eco_nets {}
+  # clock nets are left to the clock driver rule below: a halfway buffer on a clock gate's output (r18)
+  # changed a released tree
   foreach pin_name [slew_violators $margin_limit] {
     set net [get_nets -of_objects [get_pins $pin_name]]
-    if {$net ne ""} {
+    if {$net ne "" && [[$block findNet [get_full_name $net]] getSigType] ne "CLOCK"} {
       lappend eco_nets [get_full_name $net]
     }
   }
@@ -108,18 +170,18 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   if {[llength $eco_nets] > 0} {
     set_dont_touch [get_nets *]
     unset_dont_touch [get_nets $eco_nets]
-    set_dont_touch $start_cells
     repair_slew_and_load $::env(ECO_SLEW_MARGIN) $::env(CAP_MARGIN)
-    unset_dont_touch $start_cells
     unset_dont_touch [get_nets *]
   }
 
   # setup on the extracted routes: the released cells keep their size and place, so the repair sizes
   # the ECO's cells and buffers nets; cones are not rebuilt, so the netlist stays the patched one
-  set_dont_touch $start_cells
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_buffer_removal -skip_remap \
     -skip_gate_cloning -skip_pin_swap -skip_placing_again
-  unset_dont_touch $start_cells
+  # hold on the extracted routes: the new registers' clock buffers clock them later than their
+  # neighbours, and in a first run of r18 the scan stitch from a new register missed hold by 0.084 ns at
+  # tt, with no hold repair in this pass
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
   # a register clock pin whose slew on the extracted routes lies over ECO_CLOCK_SLEW at the slow corner
   # gets the strongest cell of its kind as its driver; the sign-off limits that slew at the typical
@@ -139,6 +201,8 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     set stronger [strongest_clock_cell [[$inst getMaster] getName]]
     if {$stronger ne ""} {
       $inst swapMaster [[ord::get_db] findMaster $stronger]
+      $inst setDoNotTouch 0
+      $inst setPlacementStatus PLACED
       incr clock_drivers
       lappend stronger_drivers [$inst getName]
     }
@@ -153,15 +217,20 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       continue
     }
     set load [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
-    if {$load eq "NULL" || [$load isOutputSignal] || [set driver [[$load getNet] getFirstOutput]] eq "NULL"} {
+    if {$load eq "NULL" || [$load isOutputSignal] || [$load getNet] eq "NULL" || [[$load getNet] getSigType] eq "CLOCK"
+        || [set driver [[$load getNet] getFirstOutput]] eq "NULL"} {
       continue
     }
     lassign [$load getAvgXY] found load_x load_y
     lassign [$driver getAvgXY] found driver_x driver_y
     set x [ord::dbu_to_microns [expr {($load_x + $driver_x) / 2}]]
     set y [ord::dbu_to_microns [expr {($load_y + $driver_y) / 2}]]
+    # a released load keeps its size and place, but its pin may take the buffer's net
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     insert_buffer -buffer_cell $::env(ECO_BUFFER_CELL) -load_pins [list $pin_name] -location [list $x $y] \
       -buffer_name ${eco_name}_slew_$slew_index -net_name ${eco_name}_slew_net_$slew_index
+    $inst setDoNotTouch $held
     incr slew_index
     incr halfway
   }
@@ -200,6 +269,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  hold_released 0
   check_placement -verbose
 
   # every net of a cell that is new, resized or moved is routed again, with few rounds against
@@ -240,6 +310,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
       -output_drc $reports/$::env(ECO_OUTPUT)_drc_$round.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
     release_unlisted_contacts $blockages
+    puts "eco: [rename_reused] cells renamed that had a removed released cell's name"
     set drc_file [open $reports/$::env(ECO_OUTPUT)_drc_$round.rpt]
     set round_violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
     close $drc_file

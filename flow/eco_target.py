@@ -7,8 +7,9 @@ chains, put in lockup latches and drove the scan outputs. A layout tool that bri
 a new netlist would take all of that for changes. So the target takes from the layout, register by
 register, its cell and its scan input and enable, traced back through buffers to the register, latch
 or port that drives them, and keeps the layout's lockup latches and scan output drivers. Clock gates
-take the layout's names where they gate the same registers, and a layout gate whose registers the new
-netlist leaves ungated stays, with its enable tied high. The registers that the change adds keep the
+take the layout's names where they gate the same registers, a register keeps the clock tree that it has
+in the layout, and a layout gate whose registers the new netlist leaves ungated stays, with its enable
+tied high. The registers that the change adds keep the
 plain cell of synthesis: the layout stage makes them scan flops and stitches them once they are placed.
 """
 
@@ -224,6 +225,8 @@ def main():
 
     # registers and clock gates of the layout: their cell, and their scan pins as the layout has them
     scan_pins = 0
+    clocks_kept = 0
+    reclocked = {register for name in opened for register in old_gates[name]}
     for name, (master, pins) in old.instances.items():
         kind = old.kind(name)
         if kind not in ("register", "clock_gate") or name in kept:
@@ -238,6 +241,13 @@ def main():
             if pin in pins:
                 target[pin] = new_net_of(trace(old, pins[pin]))
                 scan_pins += 1
+        # the clock as the layout has it: a register that synthesis put under another gate of the same
+        # enable stays on its tree (r18: one register of word 3 moved to another gate's tree)
+        if kind == "register" and "CLK" in pins and name not in reclocked:
+            clock = clock_net(pins["CLK"])
+            if target.get("CLK") != clock:
+                target["CLK"] = clock
+                clocks_kept += 1
 
     # the scan outputs take the layout's chain ends
     scan_outputs = 0
@@ -288,12 +298,13 @@ def main():
         "cells_kept_from_layout": kept + copied,
         "scan_pins_taken": scan_pins,
         "scan_outputs": scan_outputs,
+        "clocks_kept": clocks_kept,
     }
     with open(arguments.summary, "w") as output:
         json.dump(summary, output, indent=1)
     print(f"eco_target: {len(instances)} instances, {len(new_registers)} new registers, {len(renamed)} clock gates"
           f" renamed, {len(opened)} opened, {len(kept) + len(copied)} cells kept from the layout, {scan_pins} scan pins taken,"
-          f" {scan_outputs} scan outputs")
+          f" {scan_outputs} scan outputs, {clocks_kept} register clocks kept as the layout has them")
 
 
 if __name__ == "__main__":

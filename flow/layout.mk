@@ -145,9 +145,15 @@ export ECO_CLOCK_SLEW := 0.22
 # functional ECO: the density that the cells it adds spread to; at the placer's 0.6 they piled up
 # beside the message handler and the global route overflowed there (r17)
 export ECO_PLACE_DENSITY := 0.45
+# the buffer that takes the new registers of an ECO off a released clock leaf, one for each group
+export ECO_CLOCK_LEAF_CELL := sky130_fd_sc_hd__buf_4
 # setup slack aimed at on the extracted routes of the ECO's repair, in ns; the cones that the patch adds
 # come unrepaired from synthesis and missed by 1.03 ns at ss before this repair (r17)
 export ECO_SETUP_MARGIN := 0.1
+# hold slack aimed at by the ECO's repair, in ns: it times the routed and extracted layout, where the
+# frozen flow's 0.1 ns allows for the routes still to come; at 0.1 ns a trial of r18 put 553 hold buffers
+# on 37 endpoints
+export ECO_HOLD_MARGIN := 0.05
 LAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
 CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 MACRO_GDS_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds

@@ -86,7 +86,7 @@ def main():
     lines.append("  # registers that the change adds, each on a clock leaf and a scan chain of its clock")
     lines += [f"  {toml_string(name)}," for name in registers]
     if clock_cells:
-        lines.append("  # clock leaf drivers added for the new registers, copies of a released leaf's driver")
+        lines.append("  # clock buffers added for the new registers, each on the released leaf nearest to them")
         lines += [f"  {toml_string(name)}," for name in clock_cells]
     if stronger:
         lines.append("  # clock leaf drivers made stronger by the repair, after the new registers joined their leaves")
