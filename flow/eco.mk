@@ -61,7 +61,7 @@ eco-layout: eco-target
 	$(STAGE) $(ECO_LAYOUT)/8_functional.sha256 \
 	  --in flow/eco_functional.tcl $(ECO_UPDATE_HOOK) $(ECO_LAYOUT)/target.v $(ECO_START_DIR)/9_final.odb $(ECO_STAGE_INPUTS) \
 	  --out $(ECO_LAYOUT)/8_functional.odb $(ECO_LAYOUT)/reports/8_functional_cells.txt $(ECO_LAYOUT)/reports/chain_insertions.txt \
-	  -- $(call eco_run,$(ECO_ENV) ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY) ECO_CLOCK_LEAF_CELL=$(ECO_CLOCK_LEAF_CELL) ECO_START=$(ECO_START_DIR)/9_final.odb ECO_TARGET=$(ECO_LAYOUT)/target.v \
+	  -- $(call eco_run,$(ECO_ENV) ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY) ECO_CLOCK_LEAF_CELL=$(ECO_CLOCK_LEAF_CELL) ECO_CLOCK_LEAF_REACH=$(ECO_CLOCK_LEAF_REACH) ECO_START=$(ECO_START_DIR)/9_final.odb ECO_TARGET=$(ECO_LAYOUT)/target.v \
 	  ECO_OUTPUT=8_functional $(PNR) flow/eco_functional.tcl,$(ECO_LAYOUT)/8_functional.log)
 	$(STAGE) $(ECO_LAYOUT)/chains.sha256 --in flow/eco_chains.py $(ECO_START_DIR)/chains.csv $(ECO_LAYOUT)/reports/chain_insertions.txt \
 	  --out $(ECO_LAYOUT)/chains.csv \

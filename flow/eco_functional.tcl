@@ -220,7 +220,7 @@ detailed_placement
 
 # the new registers get clock leaves of their own: each new register is grouped with the leaf of its
 # clock tree whose driver is nearest, and each group gets a buffer (ECO_CLOCK_LEAF_CELL) on that leaf,
-# placed among its registers, so that the released leaf takes one pin and no long wire. In r17 the new
+# placed beside the leaf's driver. In r17 the new
 # registers joined released leaves, one 250 um off (205 ps of clock slew at tt), and the repair made
 # four leaf drivers stronger, one of which then moved; in a first run of r18 copies of the leaf drivers
 # fed from one level up clocked the new registers 0.82 ns before the mean of their clock (port skew)
@@ -242,14 +242,54 @@ foreach net [$block getNets] {
     dict set leaves [$net getName] [list [clock_root $net] $driver $sinks]
   }
 }
+# the new registers of the sweep read the AHB inputs, so they are port registers, whose clock arrival the
+# sign-off holds within 0.5 ns of the mean of their clock's port registers; in a second run of r18 the
+# nearest leaf of three of them was the earliest of the tree (0.62 ns before that mean). So each new
+# register takes, among the leaves of its tree within ECO_CLOCK_LEAF_REACH um, the one whose clock
+# arrives nearest the mean arrival of the tree's registers (placement estimates), the nearest leaf if
+# none lies that close
+estimate_wires
+set_mode func
+proc pin_arrival {inst pin} {
+  set found [get_pins -quiet "[$inst getName]/$pin"]
+  if {$found eq ""} {
+    error "eco: the timer has no pin [$inst getName]/$pin"
+  }
+  return [get_property $found arrival_max_rise]
+}
+set leaf_arrival [dict create]
+set root_sum [dict create]
+set root_count [dict create]
+dict for {leaf_name leaf} $leaves {
+  lassign $leaf root driver sinks
+  set arrival ""
+  foreach iterm [[find_net $leaf_name] getITerms] {
+    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] in {CLK CLK_N}} {
+      set arrival [pin_arrival [$iterm getInst] [[$iterm getMTerm] getName]]
+      break
+    }
+  }
+  dict set leaf_arrival $leaf_name $arrival
+  dict incr root_count $root $sinks
+  if {![dict exists $root_sum $root]} {
+    dict set root_sum $root 0.0
+  }
+  dict set root_sum $root [expr {[dict get $root_sum $root] + $arrival * $sinks}]
+}
 set groups [dict create]
 foreach name $new_registers {
   set inst [find_inst $name]
   set iterm [$inst findITerm CLK]
   set root [clock_root [$iterm getNet]]
+  if {![dict exists $root_count $root]} {
+    error "eco: no buffered clock leaf shares the clock tree of $name ($root)"
+  }
+  set mean [expr {[dict get $root_sum $root] / [dict get $root_count $root]}]
   lassign [centre $inst] x y
+  set nearest ""
+  set nearest_distance ""
   set best ""
-  set best_distance ""
+  set best_gap ""
   dict for {leaf_name leaf} $leaves {
     lassign $leaf leaf_root driver sinks
     if {$leaf_root ne $root} {
@@ -257,14 +297,21 @@ foreach name $new_registers {
     }
     lassign [centre $driver] dx dy
     set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$best_distance eq "" || $distance < $best_distance} {
+    if {$nearest_distance eq "" || $distance < $nearest_distance} {
+      set nearest $leaf_name
+      set nearest_distance $distance
+    }
+    set gap [expr {abs([dict get $leaf_arrival $leaf_name] - $mean)}]
+    if {$distance <= $::env(ECO_CLOCK_LEAF_REACH) * 1000 && ($best_gap eq "" || $gap < $best_gap)} {
       set best $leaf_name
-      set best_distance $distance
+      set best_gap $gap
     }
   }
   if {$best eq ""} {
-    error "eco: no buffered clock leaf shares the clock tree of $name ($root)"
+    set best $nearest
   }
+  puts "eco: $name takes leaf $best, arrival [format %.3f [dict get $leaf_arrival $best]] ns against a mean of\
+    [format %.3f $mean] ns (nearest leaf $nearest, [format %.3f [dict get $leaf_arrival $nearest]] ns)"
   dict lappend groups $best $inst
 }
 set clock_cells {}
@@ -276,18 +323,17 @@ dict for {leaf_name members} $groups {
   $net setSigType CLOCK
   [$buffer findITerm A] connect [find_net $leaf_name]
   [$buffer findITerm X] connect $net
-  set sx 0
-  set sy 0
   foreach inst $members {
     set clock [$inst findITerm CLK]
     $clock disconnect
     $clock connect $net
-    lassign [centre $inst] x y
-    incr sx $x
-    incr sy $y
     puts "eco: [$inst getName] on the new clock leaf eco_clock_net_$group_number under $leaf_name"
   }
-  $buffer setLocation [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]
+  # beside the leaf's driver, so that the released leaf takes one pin and no longer wire; the buffer
+  # drives the wire out to its registers (among them, the wire to it raised the leaf's slew so that the
+  # clock driver rule would have made a released driver stronger)
+  lassign [[lindex [dict get $leaves $leaf_name] 1] getLocation] lx ly
+  $buffer setLocation $lx $ly
   $buffer setPlacementStatus PLACED
   dict set new_cells [$buffer getName] 1
   lappend clock_cells [$buffer getName]
@@ -397,7 +443,13 @@ set renamed 0
 foreach name $removed_cells {
   set inst [$block findInst $name]
   if {$inst ne "NULL"} {
-    $inst rename "eco_renamed_$name"
+    set index 0
+    while {[$block findInst "eco_renamed_${index}_$name"] ne "NULL"} {
+      incr index
+    }
+    if {![$inst rename "eco_renamed_${index}_$name"]} {
+      error "eco: $name could not be renamed"
+    }
     incr renamed
   }
 }

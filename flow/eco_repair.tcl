@@ -137,7 +137,14 @@ proc rename_reused {} {
   foreach name $::removed_names {
     set inst [$::block findInst $name]
     if {$inst ne "NULL"} {
-      $inst rename "eco_renamed_$name"
+      # a unique name: each route may reuse the same removed name again
+      set index 0
+      while {[$::block findInst "eco_renamed_${index}_$name"] ne "NULL"} {
+        incr index
+      }
+      if {![$inst rename "eco_renamed_${index}_$name"]} {
+        error "eco: $name could not be renamed"
+      }
       incr count
     }
   }
@@ -200,8 +207,8 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
     set stronger [strongest_clock_cell [[$inst getMaster] getName]]
     if {$stronger ne ""} {
-      $inst swapMaster [[ord::get_db] findMaster $stronger]
       $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster $stronger]
       $inst setPlacementStatus PLACED
       incr clock_drivers
       lappend stronger_drivers [$inst getName]

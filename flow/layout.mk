@@ -147,6 +147,9 @@ export ECO_CLOCK_SLEW := 0.22
 export ECO_PLACE_DENSITY := 0.45
 # the buffer that takes the new registers of an ECO off a released clock leaf, one for each group
 export ECO_CLOCK_LEAF_CELL := sky130_fd_sc_hd__buf_4
+# how far from a new register, in um, the leaf that it takes may lie (the trees' leaf clusters span up
+# to 200 um)
+export ECO_CLOCK_LEAF_REACH := 150
 # setup slack aimed at on the extracted routes of the ECO's repair, in ns; the cones that the patch adds
 # come unrepaired from synthesis and missed by 1.03 ns at ss before this repair (r17)
 export ECO_SETUP_MARGIN := 0.1
