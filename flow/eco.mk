@@ -44,7 +44,7 @@ eco-synth: kit eco-source
 eco-target: eco-synth $(ECO_START_FILES)
 	@mkdir -p $(ECO_LAYOUT)
 	$(STAGE) $(ECO_LAYOUT)/target.sha256 \
-	  --in flow/eco_target.py flow/eco_patch.py $(ECO_START_DIR)/9_final.v $(ECO_NETLIST) $(CELL_LIB) $(KIT_LIBS) \
+	  --in flow/eco_target.py flow/eco_netlist.py $(ECO_START_DIR)/9_final.v $(ECO_NETLIST) $(CELL_LIB) $(KIT_LIBS) \
 	  --out $(ECO_LAYOUT)/target.v $(ECO_LAYOUT)/target.json \
 	  -- $(call eco_run,python3 flow/eco_target.py --layout $(ECO_START_DIR)/9_final.v --synth $(ECO_NETLIST) \
 	  --lib $(CELL_LIB) --macro-lib $(KIT_LIBS) --out $(ECO_LAYOUT)/target.v --summary $(ECO_LAYOUT)/target.json,$(ECO_LAYOUT)/target.log)

@@ -21,8 +21,8 @@ import sys
 from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-import eco_patch  # noqa: E402
-from eco_patch import CLOCK_PINS, Netlist, read_liberty, read_netlist  # noqa: E402
+import eco_netlist  # noqa: E402
+from eco_netlist import CLOCK_PINS, Netlist, read_liberty, read_netlist  # noqa: E402
 
 
 def fail(message):
@@ -309,5 +309,5 @@ def main():
 
 if __name__ == "__main__":
     sys.setrecursionlimit(100000)
-    eco_patch.fail = fail
+    eco_netlist.fail = fail
     main()

@@ -65,8 +65,9 @@ RAM: bit 18 of word 3, which it clears once the copy is 1024 or more cycles old.
 The ECO
 -------
 
-``flow/eco_patch.py`` simulates the released netlist and the new one on the same leaves (register
-and macro outputs, input ports), 98,304 patterns in three blocks (even odds, mostly 1, mostly 0), so
+The patch script of this run (``flow/eco_patch.py`` at commit c082ee8, removed from the flow when
+release 1.2 moved to the layout tool's netlist update in run r18) simulates the released netlist and
+the new one on the same leaves (register and macro outputs, input ports), 98,304 patterns in three blocks (even odds, mostly 1, mostly 0), so
 that every net has a signature however synthesis or the layout's repair built it. With the sweep's
 registers at 0, where the new logic acts as before, it finds the lowest new nets that equal a net of
 the layout and takes that net's loads over to them, in rounds, until the layout as patched matches
