@@ -228,7 +228,8 @@ a unit testbench of the message handler. The rows give what the reviews found an
      - The sweep watches the write lane from its read on and leaves the word alone when another
        writer changed it. The marking of error and null frames keeps the hazard of release 1.1,
        which the interface states.
-     - unit testbench of the handler (12 write times); not in the top-level testbench
+     - ``duplicates/host_write_in_sweep`` (host writes from 4 clk_sys cycles before to 8 after the
+       cycle start); the own check that the section fails with the sweep's watch removed
    * - E4
      - The clear after reset waited for clk_smp to leave reset, so it could overwrite the host's
        set-up of word 3 at a time the host could not know.

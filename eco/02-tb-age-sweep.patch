@@ -63,7 +63,7 @@
        if (buffers[b].dirty) buffers[b].unknown = 1;
      end
      rst_sys_n = 0;
-@@ -1583,6 +1589,316 @@
+@@ -1583,6 +1589,471 @@
    int stored_before = 0;
    int verified_before = 0;
  
@@ -110,14 +110,14 @@
 +    verifier_on = 1;
 +  endtask
 +
-+  task automatic read_flags(output bit [2:0] flags);
++  task automatic read_flags(output bit [2:0] flags, input int b = DUPLICATE_BUFFER);
 +    bit [31:0] value;
-+    host_read(16'(REG_ML + 4 * (DUPLICATE_BUFFER / 32)), value);
-+    flags[2] = value[DUPLICATE_BUFFER % 32];
-+    host_read(16'(REG_SC + 4 * (DUPLICATE_BUFFER / 32)), value);
-+    flags[1] = value[DUPLICATE_BUFFER % 32];
-+    host_read(16'(REG_ND + 4 * (DUPLICATE_BUFFER / 32)), value);
-+    flags[0] = value[DUPLICATE_BUFFER % 32];
++    host_read(16'(REG_ML + 4 * (b / 32)), value);
++    flags[2] = value[b % 32];
++    host_read(16'(REG_SC + 4 * (b / 32)), value);
++    flags[1] = value[b % 32];
++    host_read(16'(REG_ND + 4 * (b / 32)), value);
++    flags[0] = value[b % 32];
 +  endtask
 +
 +  // One frame of slot 2 in the buffer's only served cycle, each channel's copy late by its delay
@@ -319,6 +319,161 @@
 +      expect_equal($sformatf("buffer %0d header word 3 after a clk_sys reset", b), word3, 0);
 +    end
 +    u_cluster.wait_cycles(2);
++
++    sweep_write_trials();
++  endtask
++
++  // Host writes of header word 3 around the age sweep. An offset counts clk_sys edges from the edge
++  // that raises irq[0] for a cycle start to the edge that takes the write's address phase. The sweep
++  // reads and writes the word a few edges after the cycle start, and the range spans that with room
++  // on both sides.
++  localparam int SWEEP_FIRST_OFFSET = -4;
++  localparam int SWEEP_LAST_OFFSET = 8;
++
++  bit sweep_watch = 0;
++  longint sys_edge = 0;
++  longint cycle_edges[$];
++  bit cycle_irq = 0;
++  bit [15:0] watched_address = 0;
++  longint watched_write_edge = 0;
++
++  always @(posedge clk_sys) sys_edge++;
++
++  // ports sampled between the edges, where they are settled
++  always @(negedge clk_sys) begin
++    if (sweep_watch) begin
++      if (irq[0] === 1'b1 && !cycle_irq) cycle_edges.push_back(sys_edge);
++      if (ahb_hsel && ahb_htrans[1] && ahb_hwrite && ahb_hready && ahb_haddr == watched_address) watched_write_edge = sys_edge + 1;
++    end
++    cycle_irq = irq[0] === 1'b1;
++  end
++
++  // the edge of the count-th cycle start seen, then bit 4 cleared for the next
++  task automatic wait_cycle_edge(input int count, output longint start_edge);
++    longint limit;
++    limit = u_cluster.microtick + 3 * u_cluster.cycle_length();
++    while (cycle_edges.size() < count && u_cluster.microtick < limit) @(negedge clk_sys);
++    if (cycle_edges.size() < count) begin
++      fail("irq[0] shows no cycle start");
++      start_edge = sys_edge;
++      return;
++    end
++    start_edge = cycle_edges[count - 1];
++    host_write(REG_IRQ_STATUS, 32'h10);
++  endtask
++
++  // Each trial takes two cycles. Word 3 of the buffer that the next sweep visits is set to hold A's
++  // copy of slot 2 of the next cycle, and the host clears its bit 18 near that cycle start. A is
++  // silent in that cycle, so B's copy is stored only if the host's write stands.
++  task automatic sweep_write_trials();
++    status_t status;
++    bit [31:0] word3;
++    bit [31:0] old_word3;
++    bit [31:0] new_word3;
++    bit [31:0] saved_word0;
++    bit [2:0] flags;
++    int missing[$];
++    int epoch;
++    int cycle;
++    int b;
++    int offset;
++    int trials;
++    int seen;
++    longint start_edge;
++    longint planned;
++
++    begin_section("host_write_in_sweep");
++    copy_trial('{0, 60}, 0, 0, -1, word3, flags);
++    expect_copy("A's copy that gives the epoch", 0, word3, flags);
++    release_trial();
++    epoch = word3[31:21];
++    cycle = word3[16:11];
++    saved_word0 = buffers[DUPLICATE_BUFFER].word[0];
++    buffers[DUPLICATE_BUFFER].hold = 1;
++
++    // A cycle start between the clear and the enable raises irq[0] late, so the first rise is not timed.
++    sweep_watch = 1;
++    cycle_edges.delete();
++    host_write(REG_IRQ_STATUS, 32'h10);
++    host_write(REG_IRQ_ENABLE, 32'h10);
++    for (seen = 1; seen <= 3; seen++) wait_cycle_edge(seen, start_edge);
++    seen = 3;
++
++    for (int aim = SWEEP_FIRST_OFFSET; aim <= SWEEP_LAST_OFFSET; aim++) missing.push_back(aim);
++    trials = 0;
++    while (missing.size() > 0 && cycle_edges.size() == seen && trials < 2 * (SWEEP_LAST_OFFSET - SWEEP_FIRST_OFFSET + 1)) begin
++      trials++;
++
++      // set-up in the cycle before
++      read_status(status);
++      epoch = (epoch + ((status.cycle - cycle) & 63)) & 11'h7FF;
++      cycle = status.cycle;
++      b = (epoch + 1) % BUFFER_COUNT;
++      trial_cycle = (cycle + 1) % 64;
++      old_word3 = {11'(epoch + 1), 3'b001, 1'b0, 6'(trial_cycle), 11'd2};
++      new_word3 = old_word3 & ~32'h4_0000;
++      if (b != DUPLICATE_BUFFER) write_header(DUPLICATE_BUFFER, 0, {1'b0, 1'b1, 7'(b), 7'd0, 5'b00000, 11'd2});
++      write_header(b, 0, {16'h0000, 5'b00011, 11'd2});
++      write_header(b, 1, {9'h0, 6'd63, 6'(trial_cycle), 11'd0});
++      write_header(b, 2, 32'h0);
++      write_header(b, 3, old_word3);
++      buffers[b].hold = 1;
++      u_cluster.static_nodes[2].offset = '{0, 0, 0, 0};
++      u_cluster.static_nodes[2].offset[2 * (trial_cycle % 2)] = NO_VALUE;
++
++      // The write goes to the first offset not yet hit, aimed by the last cycle length. The address
++      // phase is driven just after an edge, so the wait ends on one.
++      planned = 2 * cycle_edges[seen - 1] - cycle_edges[seen - 2] + missing[0];
++      watched_address = 16'(16 * b + 12);
++      do @(negedge clk_sys); while (sys_edge < planned - 2);
++      @(posedge clk_sys);
++      write_header(b, 3, new_word3);
++      seen++;
++      wait_cycle_edge(seen, start_edge);
++      offset = int'(watched_write_edge - start_edge);
++      foreach (missing[i]) if (missing[i] == offset) begin
++        missing.delete(i);
++        break;
++      end
++
++      while (sys_edge < start_edge + 40 || sys_edge < watched_write_edge + 40) @(negedge clk_sys);
++      host_read(16'(16 * b + 12), word3);
++      checks++;
++      if (word3 == old_word3) begin
++        fail($sformatf("buffer %0d header word 3 reads %h after the sweep, its value before the host wrote %h at offset %0d from the cycle start",
++                       b, word3, new_word3, offset));
++      end else if (word3 != new_word3) begin
++        fail($sformatf("buffer %0d header word 3 reads %h after the sweep, not %h as the host wrote it at offset %0d from the cycle start",
++                       b, word3, new_word3, offset));
++      end
++
++      // A's copy in the next cycle is bad, and its error mark comes after the next set-up, so the
++      // host has the turn when its write meets the sweep's.
++      u_cluster.add_fault((trial_cycle + 1) % 64, 2, 0, FAULT_FRAME_CRC, 3);
++
++      // B's copy, judged after the next cycle start
++      seen++;
++      wait_cycle_edge(seen, start_edge);
++      host_read(16'(16 * b + 12), word3);
++      read_flags(flags, b);
++      expect_equal($sformatf("buffer %0d header word 3 after B's copy, bit 18 cleared at offset %0d", b, offset), word3,
++                   {11'(epoch + 1), 3'b001, 1'b1, 6'(trial_cycle), 11'd2});
++      expect_equal($sformatf("buffer %0d ML SC ND after B's copy, bit 18 cleared at offset %0d", b, offset), flags, 3'b011);
++      buffers[b].hold = 0;
++      verify_buffer(b);
++    end
++    checks++;
++    if (missing.size() > 0) begin
++      fail($sformatf("%0d trials left %0d offsets without a write, the first %0d", trials, missing.size(), missing[0]));
++    end else begin
++      $display("note: %0d host writes of header word 3 hit every offset from %0d to %0d", trials, SWEEP_FIRST_OFFSET, SWEEP_LAST_OFFSET);
++    end
++
++    u_cluster.static_nodes[2].offset = '{0, 0, 0, 0};
++    sweep_watch = 0;
++    host_write(REG_IRQ_ENABLE, 32'h0);
++    write_header(DUPLICATE_BUFFER, 0, saved_word0);
++    release_trial();
 +  endtask
 +
 +  // The other channel's lone copy a whole number of epoch wraps after the stored one. Bit 18 of
@@ -380,7 +535,7 @@
    // clock sync rounds
    bit [15:0] rounds[0:511];
  
-@@ -2262,7 +2578,7 @@
+@@ -2262,7 +2733,7 @@
      initial_reset();
      started = 1;
      if (!(test_name inside {"loopback", "workload", "resets", "receive", "transmit", "epoch", "clocksync", "startup", "short_nit",
@@ -389,7 +544,7 @@
        fail("unknown test");
        finish_run();
      end
-@@ -2347,6 +2663,22 @@
+@@ -2347,6 +2818,22 @@
        finish_run();
      end
    end
