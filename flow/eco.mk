@@ -120,13 +120,16 @@ ECO_LONG_RUNS := --run "+test=epoch_alias +gap=2048 +watchdog_us=70000" \
 # the abstract must equal release 1.1's but for the pins' antenna figures, which follow the nets inside
 # that the ECO changed or routed again
 eco-handoff:
+	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory handoff $(ECO_MAKE_VARS)
 	@cmp $(HANDOFF_DIR)/pin_order.csv $(ECO_HANDOFF)/pin_order.csv
 	@grep -v ANTENNA $(HANDOFF_DIR)/$(DESIGN_NAME).lef > $(ECO_HANDOFF)/release_1.1.lef.plain
 	@grep -v ANTENNA $(ECO_HANDOFF)/$(DESIGN_NAME).lef > $(ECO_HANDOFF)/$(DESIGN_NAME).lef.plain
 	@cmp $(ECO_HANDOFF)/release_1.1.lef.plain $(ECO_HANDOFF)/$(DESIGN_NAME).lef.plain
-	@echo "eco: the pin order and the abstract equal release 1.1's but for the antenna figures of" \
-	  "$$(diff $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(ECO_HANDOFF)/$(DESIGN_NAME).lef | grep -c '^<') lines"
+	python3 scripts/antenna_changes.py --before $(HANDOFF_DIR)/$(DESIGN_NAME).lef --after $(ECO_HANDOFF)/$(DESIGN_NAME).lef \
+	  --out $(ECO_HANDOFF)/antenna_changes.csv
+	@echo "eco: the pin order and the abstract equal release 1.1's but for the antenna figures in" \
+	  "$(ECO_HANDOFF)/antenna_changes.csv"
 
 # the ECO's cells over the released layout
 eco-picture: $(ECO_LAYOUT)/9_final.def
@@ -141,6 +144,7 @@ eco-long-runs: eco-source
 	python3 scripts/long_bench.py --design $(ECO_DESIGN) --simulator "$(LONG_SIM_RUN)" --threads $(THREADS) \
 	  --cells $(CHECK_CELL_MODELS) --macros $(CHECK_SRAM_MODELS) --out $(ECO_DIR)/long_runs $(ECO_LONG_RUNS)
 	sh tests/cases/long_bench_negative.sh "$(LONG_SIM_RUN)" $(ECO_DESIGN)
+	sh tests/cases/e3_no_lane_watch.sh "$(LONG_SIM_RUN)"
 
 signoff-eco:
 	@mkdir -p $(ECO_SIGNOFF_LOGS); rm -f $(ECO_SIGNOFF_LOGS)/*.log $(ECO_SIGNOFF_LOGS)/summary.txt; \
