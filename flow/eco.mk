@@ -50,7 +50,10 @@ eco-target: eco-synth $(ECO_START_FILES)
 	  --lib $(CELL_LIB) --macro-lib $(KIT_LIBS) --out $(ECO_LAYOUT)/target.v --summary $(ECO_LAYOUT)/target.json,$(ECO_LAYOUT)/target.log)
 	@tail -n 1 $(ECO_LAYOUT)/target.log
 
-# the netlist update on the database, then the frozen flow's own ECO passes, fill and views
+# the netlist update on the database, then the frozen flow's own ECO passes, fill and views. The antenna
+# pass runs twice: a released net that the router moved aside can reach an SRAM pin on met3 again after
+# its diode is added (r18, 2,455 against 400 at the sign-off), and the second pass takes what the open
+# checker still finds
 # the repair passes keep the released cells (named in the start's DEF) in size and place, and rename a
 # new cell that takes the name of a released cell that the update removed
 ECO_REPAIR_INPUTS = $(ECO_START_DIR)/9_final.def $(ECO_LAYOUT)/reports/8_functional_cells.txt
@@ -80,11 +83,25 @@ eco-layout: eco-target
 	  --out $(ECO_LAYOUT)/antenna_pins_eco.txt \
 	  -- $(call eco_run,env ANTENNA_DEF=$(ECO_LAYOUT)/8_eco.def ANTENNA_PINS=$(ECO_LAYOUT)/antenna_pins_eco.txt \
 	  ANTENNA_REPORT=$(ECO_LAYOUT)/reports/antenna_check_eco.rpt $(OPENROAD) -no_init -exit flow/antenna_check.tcl,$(ECO_LAYOUT)/antenna_check_eco.log)
-	$(STAGE) $(ECO_LAYOUT)/8_eco_antenna.sha256 \
+	$(STAGE) $(ECO_LAYOUT)/8_eco_antenna_1.sha256 \
 	  --in flow/eco_repair.tcl $(ECO_LAYOUT)/8_eco.odb $(ECO_LAYOUT)/antenna_pins_eco.txt $(ECO_REPAIR_INPUTS) $(ECO_INPUTS) \
+	  --out $(ECO_LAYOUT)/8_eco_antenna_1.odb \
+	  -- $(call eco_run,$(ECO_ENV) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_INPUT=8_eco ECO_OUTPUT=8_eco_antenna_1 $(ECO_REPAIR_ENV) ECO_ANTENNA_PINS=$(ECO_LAYOUT)/antenna_pins_eco.txt \
+	  $(PNR) flow/eco_repair.tcl,$(ECO_LAYOUT)/8_eco_antenna_1.log)
+	$(STAGE) $(ECO_LAYOUT)/antenna_pins_eco_1.sha256 --in flow/antenna_check.tcl $(ECO_LAYOUT)/8_eco_antenna_1.odb \
+	  --out $(ECO_LAYOUT)/antenna_pins_eco_1.txt \
+	  -- $(call eco_run,env ANTENNA_DEF=$(ECO_LAYOUT)/8_eco_antenna_1.def ANTENNA_PINS=$(ECO_LAYOUT)/antenna_pins_eco_1.txt \
+	  ANTENNA_REPORT=$(ECO_LAYOUT)/reports/antenna_check_eco_1.rpt $(OPENROAD) -no_init -exit flow/antenna_check.tcl,$(ECO_LAYOUT)/antenna_check_eco_1.log)
+	$(STAGE) $(ECO_LAYOUT)/8_eco_antenna.sha256 \
+	  --in flow/eco_repair.tcl $(ECO_LAYOUT)/8_eco_antenna_1.odb $(ECO_LAYOUT)/antenna_pins_eco_1.txt $(ECO_REPAIR_INPUTS) $(ECO_INPUTS) \
 	  --out $(ECO_LAYOUT)/8_eco_antenna.odb \
-	  -- $(call eco_run,$(ECO_ENV) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_INPUT=8_eco ECO_OUTPUT=8_eco_antenna $(ECO_REPAIR_ENV) ECO_ANTENNA_PINS=$(ECO_LAYOUT)/antenna_pins_eco.txt \
+	  -- $(call eco_run,$(ECO_ENV) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_INPUT=8_eco_antenna_1 ECO_OUTPUT=8_eco_antenna $(ECO_REPAIR_ENV) ECO_ANTENNA_PINS=$(ECO_LAYOUT)/antenna_pins_eco_1.txt \
 	  $(PNR) flow/eco_repair.tcl,$(ECO_LAYOUT)/8_eco_antenna.log)
+	$(STAGE) $(ECO_LAYOUT)/antenna_pins_final.sha256 --in flow/antenna_check.tcl $(ECO_LAYOUT)/8_eco_antenna.odb \
+	  --out $(ECO_LAYOUT)/antenna_pins_final.txt \
+	  -- $(call eco_run,env ANTENNA_DEF=$(ECO_LAYOUT)/8_eco_antenna.def ANTENNA_PINS=$(ECO_LAYOUT)/antenna_pins_final.txt \
+	  ANTENNA_REPORT=$(ECO_LAYOUT)/reports/antenna_check_final.rpt $(OPENROAD) -no_init -exit flow/antenna_check.tcl,$(ECO_LAYOUT)/antenna_check_final.log)
+	@tail -n 1 $(ECO_LAYOUT)/antenna_check_final.log
 	$(STAGE) $(ECO_LAYOUT)/9_final.sha256 \
 	  --in flow/final.tcl $(ECO_LAYOUT)/8_eco_antenna.odb $(ECO_STAGE_INPUTS) $(EXTRACTION_RULES) \
 	  --out $(ECO_LAYOUT)/9_final.odb $(ECO_LAYOUT)/9_final.def $(ECO_LAYOUT)/9_final.v \
@@ -101,7 +118,8 @@ ECO_FROZEN := $(ECO_DIR)/frozen.toml
 eco: eco-layout
 	@for file in pins.csv pin_order.csv 6_clock_tree_unrepaired.odb; do cp $(ECO_START_DIR)/$$file $(ECO_LAYOUT)/$$file; done
 	python3 scripts/eco_frozen.py --changes $(ECO_LAYOUT)/reports/8_functional_cells.txt --start $(ECO_START_DIR)/9_final.def \
-	  --repairs $(ECO_LAYOUT)/reports/8_eco.txt $(ECO_LAYOUT)/reports/8_eco_antenna.txt --out $(ECO_FROZEN)
+	  --repairs $(ECO_LAYOUT)/reports/8_eco.txt $(ECO_LAYOUT)/reports/8_eco_antenna_1.txt $(ECO_LAYOUT)/reports/8_eco_antenna.txt \
+	  --out $(ECO_FROZEN)
 
 # the hand-off views, the sign-off and the own checks of the ECO's database; the files that the ECO built
 # are taken as they are, so that the frozen flow's rules do not try to remake them

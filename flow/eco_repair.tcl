@@ -84,8 +84,8 @@ proc slew_violators {limit} {
 
 # cells of the released database keep their size and their place: they are named in its DEF, and are
 # held (dont_touch) and locked through each round, since the repairs' own legalization of their buffers
-# moved two of them by a site or two (r18); without a start DEF (the frozen flow's own use of this
-# script has none) every cell not named eco_* counts as released
+# moved two of them by a site or two (r18); without a start DEF every cell not named eco_* counts as
+# released
 set released [dict create]
 if {[info exists ::env(ECO_START_DEF)] && $::env(ECO_START_DEF) ne ""} {
   set def [open $::env(ECO_START_DEF)]
@@ -185,10 +185,33 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # the ECO's cells and buffers nets; cones are not rebuilt, so the netlist stays the patched one
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_buffer_removal -skip_remap \
     -skip_gate_cloning -skip_pin_swap -skip_placing_again
-  # hold on the extracted routes: the new registers' clock buffers clock them later than their
-  # neighbours, and in a first run of r18 the scan stitch from a new register missed hold by 0.084 ns at
-  # tt, with no hold repair in this pass
+  # hold on the extracted routes, on the nets of the ECO's own cells alone: the new registers' clock
+  # buffers clock them later than their neighbours, and in a first run of r18 the scan stitch from a
+  # new register missed hold by 0.084 ns at tt with no hold repair here. Released nets keep the hold
+  # that release 1.1 signed off; open to the repair, they took 150 of its buffers in r18, on scan paths
+  # that met hold by less than the margin
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} {
+      continue
+    }
+    set released_net 1
+    foreach iterm [$net getITerms] {
+      if {![dict exists $released [[$iterm getInst] getName]]} {
+        set released_net 0
+        break
+      }
+    }
+    if {$released_net} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  puts "eco: hold repair on [expr {[llength [$block getNets]] - [llength $held_nets]}] nets, [llength $held_nets] released nets held"
 
   # a register clock pin whose slew on the extracted routes lies over ECO_CLOCK_SLEW at the slow corner
   # gets the strongest cell of its kind as its driver; the sign-off limits that slew at the typical
@@ -205,6 +228,10 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       continue
     }
     set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    # a released driver keeps its size
+    if {[dict exists $released [$inst getName]]} {
+      continue
+    }
     set stronger [strongest_clock_cell [[$inst getMaster] getName]]
     if {$stronger ne ""} {
       $inst setDoNotTouch 0

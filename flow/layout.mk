@@ -150,9 +150,11 @@ export ECO_CLOCK_LEAF_CELL := sky130_fd_sc_hd__buf_4
 # how far from a new register, in um, the leaf that it takes may lie (the trees' leaf clusters span up
 # to 200 um)
 export ECO_CLOCK_LEAF_REACH := 150
-# setup slack aimed at on the extracted routes of the ECO's repair, in ns; the cones that the patch adds
-# come unrepaired from synthesis and missed by 1.03 ns at ss before this repair (r17)
-export ECO_SETUP_MARGIN := 0.1
+# setup slack aimed at on the extracted routes of the ECO's repair, in ns; the new cones come unrepaired
+# from synthesis and missed by 1.03 ns at ss before this repair (r17). The sign-off read 0.07 ns more
+# than the repair's last row at the path that binds (r18), and a trial at 0.03 ns ended with 128
+# buffers where 0.1 ns took 261
+export ECO_SETUP_MARGIN := 0.03
 # hold slack aimed at by the ECO's repair, in ns: it times the routed and extracted layout, where the
 # frozen flow's 0.1 ns allows for the routes still to come; at 0.1 ns a trial of r18 put 553 hold buffers
 # on 37 endpoints

@@ -7,7 +7,12 @@ added and their clock leaf drivers (the functional stage's list of changed cells
 drivers that a repair made stronger, each listed by name with its reason.
 """
 import argparse
+import re
 import sys
+
+# the sign-off's placement rule leaves diodes out, and fails an excepted name that matches no change
+# (a released diode that the netlist update removed, r18)
+UNCOUNTED = re.compile(r"__diode_")
 
 
 def fail(message):
@@ -16,6 +21,27 @@ def fail(message):
 
 def toml_string(text):
     return '"' + text.replace("\\", "\\\\").replace('"', '\\"') + '"'
+
+
+def start_masters(path):
+    masters = {}
+    inside = False
+    try:
+        with open(path) as handle:
+            for line in handle:
+                if line.startswith("COMPONENTS"):
+                    inside = True
+                elif line.startswith("END COMPONENTS"):
+                    break
+                elif inside:
+                    match = re.match(r"\s*-\s+(\S+)\s+(\S+)", line)
+                    if match:
+                        masters[match.group(1).replace("\\", "")] = match.group(2)
+    except OSError as error:
+        fail(f"{path}: {error}")
+    if not masters:
+        fail(f"{path}: no components")
+    return masters
 
 
 def main():
@@ -76,6 +102,11 @@ def main():
             fail(f"{args.changes}:{number}: unparsed line {line!r}")
     if not registers and not removed:
         fail(f"{args.changes}: the ECO adds no register and removes no cell")
+    masters = start_masters(args.start)
+    unknown = [name for name in removed if name.replace("\\", "") not in masters]
+    if unknown:
+        fail(f"removed cells that {args.start} does not hold: {unknown[:5]}")
+    removed = [name for name in removed if not UNCOUNTED.search(masters[name.replace("\\", "")])]
 
     lines = ["[frozen]", f"start = {toml_string(args.start)}",
              'keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]',
