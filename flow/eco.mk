@@ -151,7 +151,7 @@ eco-handoff:
 
 # the ECO's cells over the released layout
 eco-picture: $(ECO_LAYOUT)/9_final.def
-	python3 scripts/eco_picture.py --def $(ECO_LAYOUT)/9_final.def --lef $(KIT_LEFS) \
+	python3 scripts/eco_picture.py --def $(ECO_LAYOUT)/9_final.def --start $(ECO_START_DIR)/9_final.def --lef $(KIT_LEFS) \
 	  --registers $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["registers_added"]))' $(ECO_LAYOUT)/target.json) \
 	  --convert $(IMAGE_CONVERT) --out $(ECO_LAYOUT)/$(DESIGN_NAME)_eco.png
 

@@ -40,13 +40,14 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="LEFs with the macros' sizes")
     parser.add_argument("--registers", nargs="*", default=[], help="names of the registers that the ECO added")
-    parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--start", required=True, help="the released layout's DEF: a cell that it lacks is the ECO's")
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--convert", default="convert")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     (x0, y0, x1, y1), units, cells = read_def(args.def_file)
+    released = {name for name, *_ in read_def(args.start)[2]}
     sizes = read_macro_sizes(args.lef)
     scale = args.width / (x1 - x0)
     height = int((y1 - y0) * scale) + 1
@@ -67,10 +68,10 @@ def main():
             commands += ["fill #9a9a9a", f"rectangle {left:.1f} {top:.1f} {right:.1f} {bottom:.1f}"]
         elif "__fill_" in master or "__tapvpwrvgnd" in master or "__decap" in master:
             continue
-        elif name.startswith(args.prefix):
-            added.append(point(x, y))
         elif name in registers:
             new_registers.append(point(x, y))
+        elif name not in released:
+            added.append(point(x, y))
         else:
             placed.append(point(x, y))
     if not added and not new_registers:
