@@ -67,11 +67,13 @@ clock-budget: kit $(CHECK_DEF)
 	  --sta "$(OPENROAD) -threads $(CHECKS_THREADS) -no_init -no_splash -exit" --threads $(CHECKS_THREADS) \
 	  --out $(CHECKS_DIR)/clock_budget --rst $(CHECKS_DIR)/clock_budget/budget.rst
 
-# every check runs, and the target fails if any of them failed
+# every check runs, and the target fails if any of them failed; CHECK_MAKE_FLAGS carries make's -o
+# options to each check, since make passes them to no sub-make
+CHECK_MAKE_FLAGS ?=
 checks:
 	@failed=""; \
 	for check in check-reset check-scan check-clocks check-hold-area check-hold-classes check-utilization; do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check $(CHECK_MAKE_FLAGS) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
 	echo "all checks pass"

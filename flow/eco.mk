@@ -127,7 +127,8 @@ ECO_CHECKS_DIR := $(ECO_DIR)/checks
 ECO_MAKE_VARS = LAYOUT_DIR=$(ECO_LAYOUT) HANDOFF_DIR=$(ECO_HANDOFF) CHECKS_DIR=$(ECO_CHECKS_DIR) CHECK_DESIGN=$(ECO_DESIGN) \
   CHECK_NETLIST=$(ECO_LAYOUT)/9_final.v CHECK_DEF=$(ECO_LAYOUT)/9_final.def CHECK_CHAINS=$(ECO_LAYOUT)/chains.csv \
   CHECK_SPEF=build/signoff/$(DESIGN_NAME)_eco/parasitics/{corner}.spef \
-  $(foreach file,9_final.odb 9_final.def 9_final.v $(DESIGN_NAME).gds 6_clock_tree_unrepaired.odb pins.csv pin_order.csv chains.csv,-o $(ECO_LAYOUT)/$(file))
+  $(ECO_KEEP) CHECK_MAKE_FLAGS='$(ECO_KEEP)'
+ECO_KEEP = $(foreach file,9_final.odb 9_final.def 9_final.v $(DESIGN_NAME).gds 6_clock_tree_unrepaired.odb pins.csv pin_order.csv chains.csv,-o $(ECO_LAYOUT)/$(file))
 ECO_SIGNOFF_LOGS := $(ECO_HANDOFF)/signoff_run
 # the alias case at 2048 and 4096 cycles, too long for the sign-off's bench, which repeats every run
 ECO_LONG_RUNS := --run "+test=epoch_alias +gap=2048 +watchdog_us=70000" \
