@@ -10,15 +10,26 @@ Release 1.2
 -----------
 
 Release 1.2 is the database of release 1.1 with the message handler's duplicate filter fixed by a
-functional ECO. Its abstract and pin order are those of release 1.1, byte for byte (``make
-eco-handoff`` compares them), so a top built on release 1.1 takes it without a change of floorplan
-or pins. Its views are written to ``build/eco/handoff/``. As software sees it, the other channel's
+functional ECO. Its pin order and the pins, shapes and obstructions of its abstract are those of
+release 1.1 (``make eco-handoff`` compares them), so a top built on release 1.1 takes it without a
+change of floorplan or pins. The antenna figures of 14 AHB input pins differ, because the ECO
+connects new gates to their nets inside or routes those nets again (run r18). A top that checks
+antennas across the block's edge must read them from the new abstract, and the input pin loads from
+the new timing views. The table below lists every figure that changed, with release 1.1's value
+under before and release 1.2's under after (an empty cell is a figure that the abstract leaves out).
+It is the file that ``make eco-handoff`` writes with ``scripts/antenna_changes.py``, copied from run
+r18 to ``doc/antenna_changes_1.2.csv``. The views of release 1.2 are written to
+``build/eco/handoff/``. As software sees it, the other channel's
 copy of the same slot and cycle is dropped only when it comes within two cycles of the stored copy,
 at any distance from earlier copies, and never after a clk_sys reset. Bit 18 of header word 3 is
 cleared by the handler 1024 to 1151 cycles after a frame is stored, and word 3 of every buffer is
 written 0 by the handler in the first 260 clk_sys cycles or so after ``rst_sys_n`` rises, during
 which the host should not write it. The FRCC interface gives the details under the message RAM's
 address map.
+
+.. csv-table:: Antenna figures of release 1.2's abstract that differ from release 1.1's
+   :file: antenna_changes_1.2.csv
+   :header-rows: 1
 
 Pass-through pins
 -----------------

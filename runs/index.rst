@@ -162,3 +162,12 @@ commands and what followed from it.
      - 4,066 on the ECO's new nets, routed clean
      - clean
      - 0.473
+   * - `r18 <r18-eco-netlist-update.rst>`_
+     - d4d91fe (flow), patches in ``eco/``
+     - functional ECO by the layout tool's netlist update, whole sign-off of both releases, release 1.2
+     - +0.153
+     - 0.00
+     - +0.050 (shift, ff)
+     - 280 gcells in the functional route, routed clean
+     - clean
+     - 0.464
