@@ -92,12 +92,12 @@ Trials and what they showed
      - clocks, port skew, equivalence and RTL comparison pass. Antenna fails: a released net to an
        SRAM address pin (``addr1[8]`` of the second lookup macro), which the router moved aside, now
        reaches the pin on met3, at a side-area ratio of 2,455 against 400; the one antenna pass added
-       a diode and routed it again the same way. Utilization 45.9 %, with 150 hold buffers on
-       released scan paths that met hold by less than the repair's margin, and 261 setup buffers
-   * - hold repair on the ECO's own nets, on the fourth layout's functional database
-     - 7 hold buffers where 150 went before
+       a diode and routed it again the same way. Utilization 45.9 %, with 157 hold buffers, most
+       on released scan paths that met hold by less than the repair's margin, and 333 setup buffers
+   * - hold repair on the ECO's own nets, first repair pass on the fourth layout's functional database
+     - 7 hold buffers where 150 went in that pass before
    * - the same with setup aimed at 0.03 ns in place of 0.1 ns
-     - 128 setup buffers where 261 went before; the sign-off had read 0.07 ns more than the repair's
+     - 128 setup buffers in that pass where 261 went before; the sign-off had read 0.07 ns more than the repair's
        last row at the path that binds (``transmit_interrupt``)
 
 A router process of a stopped layout run outlived its make and wrote its database into the folder of
