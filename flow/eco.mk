@@ -115,8 +115,10 @@ eco-layout: eco-target
 # written with the build; before it, a provisional one serves the design and bench checks
 ECO_FROZEN := $(ECO_DIR)/frozen.toml
 
+# release 1.1's files keep their dates: the hold class check stops on an unrepaired database that is
+# newer than the final one
 eco: eco-layout
-	@for file in pins.csv pin_order.csv 6_clock_tree_unrepaired.odb; do cp $(ECO_START_DIR)/$$file $(ECO_LAYOUT)/$$file; done
+	@for file in pins.csv pin_order.csv 6_clock_tree_unrepaired.odb; do cp -p $(ECO_START_DIR)/$$file $(ECO_LAYOUT)/$$file; done
 	python3 scripts/eco_frozen.py --changes $(ECO_LAYOUT)/reports/8_functional_cells.txt --start $(ECO_START_DIR)/9_final.def \
 	  --repairs $(ECO_LAYOUT)/reports/8_eco.txt $(ECO_LAYOUT)/reports/8_eco_antenna_1.txt $(ECO_LAYOUT)/reports/8_eco_antenna.txt \
 	  --out $(ECO_FROZEN)
