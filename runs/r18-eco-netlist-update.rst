@@ -149,8 +149,11 @@ sign-off of ``signoff/frcc_eco.toml``::
            fail wire_length_um: 2.7167e+06, recorded as 2.8861e+06 (within 5.77e+04)
    SIGNOFF FAIL frcc_eco (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
 
-Every check but the record passed: the figures in ``runs/signoff.csv`` were r17's. A run with
-``--record`` on the same build wrote this layout's figures: RECORDRUN
+Every check but the record passed: the figures in ``runs/signoff.csv`` were r17's. A second run
+in the project's tree, with ``--record``, was stopped: an own check of the same ``make signoff-eco``
+had lost make's ``-o`` options in its sub-makes, rebuilt the frozen flow inside ``build/eco`` and
+overwritten the ECO's final DEF with release 1.1's while that run read it (fixed in 14f7959). The
+figures were then recorded from the clean clone below.
 
 The equivalence check and the RTL comparison prove all 7,697 registers' next states, clocks and
 resets, 122 outputs and 418 macro inputs. The goals: 999 cells added (at most 1,200), 221 removed
@@ -160,7 +163,36 @@ pin as in release 1.1. The port registers of clk_sys lie within 0.296 ns of thei
 estimates that rest on the SRAMs' typical views; coverage 97.13 % of lines and 95.93 % of branches;
 mutants 90 % and 90 %.
 
-CLEAN
+A clean clone of 991b133 (the flow of d4d91fe with the fix of the own checks) rebuilt both
+releases with an empty HOME and ``env -i``:
+
+* ``make signoff-base``: release 1.1, every part passing, final DEF sha256 starting ac5b3a7b as in
+  r16 (SIGNOFF PASS frcc, 29 passed; own checks 538 s).
+* ``make eco`` and ``make eco-handoff``: the same layout as above, figure for figure (cells by kind,
+  utilization, the 2,862 nets with unchanged pins routed again), and the same table of changed
+  antenna figures as ``doc/antenna_changes_1.2.csv``.
+* ``signoff run signoff/frcc_eco.toml --record`` (1,950 s)::
+
+     SIGNOFF PASS frcc_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+  which wrote release 1.2's figures to ``runs/signoff.csv``.
+* ``make eco-checks``: scan shift through all eight chains (chain 2 with 974 flops, the new
+  registers among them), four-state reset on the patched copy, the clock report, hold-buffer area
+  (976 cells, 6,867.8 um2, 1.48 % against 8 %) and hold by endpoint class in both modes at every
+  corner pass; utilization fails (45.8 %). The first attempt stopped the hold class check, because
+  ``make eco`` copies release 1.1's unrepaired database, which was then newer than the final one; it
+  now keeps the file's date (dc8161c).
+* ``make eco-long-runs``: the alias case at 2048 and 4096 cycles and the bad-copy check of the host
+  write case pass.
+* ``signoff run signoff/frcc_eco.toml --release`` (2,091 s)::
+
+     PASS  record       19 of 19 items passed
+     SIGNOFF PASS frcc_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+These are the parts of ``make signoff-eco``, run one at a time because the record had to be written
+first. The own clock report at ss, with the SRAM clock pins (estimates): clk_sys insertion mean
+2.913 ns, last 3.224 ns (limit 3.5), skew 0.556 ns; clk_smp 2.715 ns, 2.836 ns (limit 3.0), skew
+0.369 ns; clk_ring 2.195 ns, 2.301 ns, skew 0.176 ns.
 
 .. list-table:: Before and after, worst slack of the sign-off's timing tables in ns (ss / tt / ff)
    :header-rows: 1
@@ -300,3 +332,8 @@ What failed or went unchecked
   that keep gate simulation and mutants quick.
 * The own equivalence checker was not run on the ECO's netlist; the sign-off's equiv and rtl checks
   prove it.
+* ``make signoff-eco`` was not run as one command on the final flow: its parts were, in the clean
+  clone, as listed above. The clean clone's sign-off reads lock as not applicable (no lock beside
+  the clone); the project tree's run of the same layout passed it.
+* CI passed in 1,580 s from a clean clone with an empty HOME at 991b133, while a sign-off ran beside
+  it; its time on an idle machine was not measured in this run.
