@@ -66,7 +66,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out build/signoff/bench
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 early: $(PLACED_DEF)
 	@test -n "$(PLACED_DEF)" || { echo "early: flow/layout.mk names no PLACED_DEF"; exit 1; }

@@ -205,4 +205,4 @@ signoff:
 
 # the patched copy's design and bench, the new runs included
 eco-function: eco-source
-	signoff run $(ECO_CONFIG) --only design,bench -j 4 --out build/signoff/eco_bench
+	signoff run $(ECO_CONFIG) --only design,bench -j 8 --out build/signoff/eco_bench
