@@ -335,5 +335,6 @@ What failed or went unchecked
 * ``make signoff-eco`` was not run as one command on the final flow: its parts were, in the clean
   clone, as listed above. The clean clone's sign-off reads lock as not applicable (no lock beside
   the clone); the project tree's run of the same layout passed it.
-* CI passed in 1,580 s from a clean clone with an empty HOME at 991b133, while a sign-off ran beside
-  it; its time on an idle machine was not measured in this run.
+* CI passed from clean clones with an empty HOME in 1,580 s at 991b133 (a sign-off ran beside it),
+  1,680 s at d5a276c on an idle machine, and 1,270 s at 529b783, where the sign-off's function and
+  ECO bench checks run on 8 cores in place of 4 (the function part from 1,218 s to 784 s).

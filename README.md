@@ -169,11 +169,11 @@ database of release 1.1. Its criteria and their evidence:
 | LEF abstract and pin order equal to release 1.1's | pin order equal; the abstract equal but for the antenna figures of 14 AHB input pins (run r18) |
 | `signoff run signoff/frcc_eco.toml --release` on that build | SIGNOFF PASS frcc_eco, 30 passed; not applicable: lock (no shared lock beside the clone), rebuilt, levels, faults (run r18) |
 | `make signoff` from a clean checkout: both releases | clean clone of 991b133 (run r18): release 1.1 by `make signoff-base`, every part passing and the final DEF of r16 (sha256 starting ac5b3a7b); release 1.2 by `make eco` and `make eco-handoff`, the sign-off with `--record` (SIGNOFF PASS, 29 passed), then `make eco-checks` (every own check but utilization) and `make eco-long-runs`, the parts that `make signoff-eco` runs, because the recorded figures were r17's |
-| CI with the patched copy's checks | 1,580 s from a clean clone with an empty HOME at 991b133, while a sign-off ran beside it |
+| CI with the patched copy's checks, near 20 minutes | 1,270 s from a clean clone with an empty HOME at 529b783 (1,680 s at d5a276c, with the sign-off's checks on 4 cores) |
 
 ## Using the repository
 
-The test command is `make ci` (`.ci/run` installs what it needs and calls it; 1,580 s from a clean clone with an empty HOME at commit 991b133, while a sign-off ran beside it). It runs the
+The test command is `make ci` (`.ci/run` installs what it needs and calls it; 1,270 s from a clean clone with an empty HOME at commit 529b783, with the sign-off's checks on 8 cores). It runs the
 sign-off's lock, design, bench, coverage and mutant checks, the flow through placement,
 equivalence of the placed netlist with the RTL, the early sign-off on the placed design, the
 floorplan check, the scan shift simulation and the four-state reset simulation on release 1.1, and
