@@ -18,5 +18,3 @@ LONG_SIM_RUN := $(SIM) sim --threads {threads} --build-threads {threads} --times
 EQUIV := eqcheck
 EQUIV_SCRIPT := tools/eqcheck
 EQUIV_RUN := python3 $(EQUIV_SCRIPT) --synth "$(SYNTH)" --equiv "$(EQUIV)" --threads $(THREADS)
-# the layout tool's own netlist update, which the functional ECO calls (flow/eco_functional.tcl)
-export ECO_UPDATE_HOOK := tools/eco_update.tcl
