@@ -2,7 +2,6 @@ include tools/tools.mk
 include flow/layout.mk
 include flow/checks.mk
 include flow/handoff.mk
-include flow/eco.mk
 
 STAGE := python3 scripts/stage.py
 TOP := frcc
@@ -29,9 +28,9 @@ EQUIV_DIR := build/$(TOP)/equivalence
 EQUIV_NETLIST := $(or $(LAYOUT_NETLIST),$(NETLIST))
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-CI_PARTS := function place equivalence early check-floorplan check-scan check-reset eco-function eco-long-runs
+CI_PARTS := function place equivalence early check-floorplan check-scan check-reset long-runs
 
-.PHONY: kit synth equivalence bench function early ci
+.PHONY: kit synth equivalence bench function long-runs early ci
 
 kit:
 	$(STAGE) $(KIT)/views.sha256 \
@@ -67,6 +66,17 @@ bench:
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
+
+# the alias case at 2048 and 4096 cycles, too long for the sign-off's bench, then the bad copies of the
+# long-run script and of the duplicate filter's write-lane watch
+LONG_RUNS := --run "+test=epoch_alias +gap=2048 +watchdog_us=70000" \
+  --run "+test=epoch_alias +gap=4096 +a_fault +watchdog_us=120000"
+
+long-runs:
+	python3 scripts/long_bench.py --design design.json --simulator "$(LONG_SIM_RUN)" --threads $(THREADS) \
+	  --cells $(CHECK_CELL_MODELS) --macros $(CHECK_SRAM_MODELS) --out build/long_runs $(LONG_RUNS)
+	sh tests/cases/long_bench_negative.sh "$(LONG_SIM_RUN)" design.json
+	sh tests/cases/e3_no_lane_watch.sh "$(LONG_SIM_RUN)"
 
 early: $(PLACED_DEF)
 	@test -n "$(PLACED_DEF)" || { echo "early: flow/layout.mk names no PLACED_DEF"; exit 1; }

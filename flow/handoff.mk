@@ -14,7 +14,7 @@ CUT_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__
 # runs a tool with its settings, keeps its log and shows the end of it on a failure
 handoff_run = sh -c '$(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }'
 
-.PHONY: handoff check-handoff signoff-base
+.PHONY: handoff check-handoff signoff
 
 HANDOFF_CHECK = python3 scripts/check_handoff.py --dir $(HANDOFF_DIR) --design $(DESIGN_NAME) --corners $(CORNERS) --def $(FINAL_DEF) --pins $(LAYOUT_DIR)/pins.csv --cell-lefs $(SC_LEF) $(ADDITIONAL_LEFS)
 
@@ -78,7 +78,7 @@ SIGNOFF_SPEF := build/signoff/$(DESIGN_NAME)/parasitics/{corner}.spef
 DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
 SIGNOFF_RUN = $(if $(DRY_RUN),echo) signoff run $(SIGNOFF_CONFIG)
 
-signoff-base:
+signoff:
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.log $(SIGNOFF_LOGS)/summary.txt; \
 	failed=""; \
 	part() { \
@@ -104,5 +104,8 @@ signoff-base:
 	  CHECK_SPEF=$(SIGNOFF_SPEF); \
 	[ $$result = pass ] || failed="$$failed checks"; \
 	report "checks $$result in $$seconds s, $$(tail -n 1 $(SIGNOFF_LOGS)/checks.log)"; \
+	part long-runs $(MAKE) --no-print-directory long-runs; \
+	[ $$result = pass ] || failed="$$failed long-runs"; \
+	report "long runs $$result in $$seconds s, $$(tail -n 1 $(SIGNOFF_LOGS)/long-runs.log)"; \
 	if [ -n "$$failed" ]; then report "failed:$$failed"; exit 1; fi; \
 	report "every part passes"

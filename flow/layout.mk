@@ -142,23 +142,7 @@ export MAX_TRANSITION := 0.75
 export ECO_BUFFER_CELL := sky130_fd_sc_hd__buf_4
 # register clock slew at the slow corner, in ns, over which the ECO makes the pin's driver stronger
 export ECO_CLOCK_SLEW := 0.22
-# functional ECO: the density that the cells it adds spread to; at the placer's 0.6 they piled up
-# beside the message handler and the global route overflowed there (r17)
-export ECO_PLACE_DENSITY := 0.45
-# the buffer that takes the new registers of an ECO off a released clock leaf, one for each group
-export ECO_CLOCK_LEAF_CELL := sky130_fd_sc_hd__buf_4
-# how far from a new register, in um, the leaf that it takes may lie (the trees' leaf clusters span up
-# to 200 um)
-export ECO_CLOCK_LEAF_REACH := 150
-# setup slack aimed at on the extracted routes of the ECO's repair, in ns; the new cones come unrepaired
-# from synthesis and missed by 1.03 ns at ss before this repair (r17). The sign-off read 0.07 ns more
-# than the repair's last row at the path that binds (r18), and a trial at 0.03 ns ended with 128
-# buffers where 0.1 ns took 261
-export ECO_SETUP_MARGIN := 0.03
-# hold slack aimed at by the ECO's repair, in ns: it times the routed and extracted layout, where the
-# frozen flow's 0.1 ns allows for the routes still to come; at 0.1 ns a trial of r18 put 553 hold buffers
-# on 37 endpoints
-export ECO_HOLD_MARGIN := 0.05
+
 LAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
 CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 MACRO_GDS_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds

@@ -465,6 +465,7 @@ class MessageBuffers:
 
     PAYLOAD_SPACE = 1536
     EPOCH_MASK = 0x7FF
+    SWEEP_AGE = 1024
 
     def __init__(self, buffer_count=128):
         self.buffer_count = buffer_count
@@ -534,6 +535,26 @@ class MessageBuffers:
 
     def cycle_start(self):
         self.epoch = (self.epoch + 1) & self.EPOCH_MASK
+
+        # age sweep of the buffer named by the epoch's low bits
+        span = 1 << (self.buffer_count - 1).bit_length()
+        buffer = self.epoch & (span - 1)
+        if self.exists(buffer):
+            state = self.buffers[buffer]
+            stored = state.header[3]
+            if (self.epoch - bits_of(stored, 31, 21)) & self.EPOCH_MASK >= self.SWEEP_AGE:
+                state.header[3] = stored & ~(1 << 18)
+
+    def sys_reset(self):
+        """clk_sys reset, with the clear of word 3 that follows it; the message RAM keeps the rest"""
+        for state in self.buffers:
+            state.transmit_request = False
+            state.pending = [False, False]
+            state.new_data = False
+            state.status_changed = False
+            state.message_lost = False
+            state.header[3] = 0
+        self.epoch = 0
 
     def transmit_request(self, channel, buffer, cycle, static_slot, tag):
         """words sent through the transmit crossing: the answer, then the payload"""

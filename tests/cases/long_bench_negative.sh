@@ -3,10 +3,10 @@
 # missing file, a simulator that prints nothing and one that does not exist. scripts/long_bench.py
 # must fail each with its own message, and this script passes only when it does. The simulator
 # command is the first argument, with {threads} where its thread count goes, and the second is the
-# patched copy's design.json, whose bench has the new runs:
-#   sh tests/cases/long_bench_negative.sh "SIMULATOR ... {threads}" build/eco/design.json
+# design.json whose bench has the runs named below:
+#   sh tests/cases/long_bench_negative.sh "SIMULATOR ... {threads}" design.json
 simulator=$1
-design=${2:-build/eco/design.json}
+design=${2:-design.json}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 macros=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
 work=$(mktemp -d)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy the frozen sources, apply the ECO's patches in order, and write the copy's design.json."""
+"""Copy the sources, apply patches in order, and write the copy's design.json (bad copies for the tests)."""
 import argparse
 import json
 import shutil
@@ -11,7 +11,7 @@ TREES = ["rtl", "tb", "model", "design.json"]
 
 
 def fail(message):
-    sys.exit(f"eco_source: {message}")
+    sys.exit(f"patched_copy: {message}")
 
 
 def main():
@@ -50,8 +50,8 @@ def main():
     Path(args.design).write_text(json.dumps(design, indent=2) + "\n")
     for name in design["files"] + design["bench"]["files"] + [design["model"]]:
         if not Path(name).is_file():
-            fail(f"the patched design names {name}, which is missing")
-    print(f"eco_source: {len(args.patches)} patches applied to {out}")
+            fail(f"the patched copy names {name}, which is missing")
+    print(f"patched_copy: {len(args.patches)} patches applied to {out}")
 
 
 if __name__ == "__main__":
