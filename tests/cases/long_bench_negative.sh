@@ -34,7 +34,7 @@ expect_failure "a failing run" "^FAIL (failing line: FAIL duplicates" \
 expect_failure "a run past its time limit" "^FAIL (ran past 5 s)" \
   --design "$design" --simulator "$simulator" --timeout 5 --run "+test=epoch_alias +gap=2048"
 
-sed 's#/rtl/frcc.sv"#/rtl/no_such_file.sv"#' "$design" > "$work/design.json"
+sed 's#rtl/frcc.sv"#rtl/no_such_file.sv"#' "$design" > "$work/design.json"
 expect_failure "a missing source" "missing .*rtl/no_such_file.sv" \
   --design "$work/design.json" --simulator "$simulator" --run "+test=duplicates"
 expect_failure "a run with no verdict" "^FAIL (no output)" \
