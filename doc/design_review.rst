@@ -242,7 +242,7 @@ a unit testbench of the message handler. The rows give what the reviews found an
        now include the sweep, which the specification and the interface did not say.
      - minor
      - Both documents state it; the testbench's buffer check expects it.
-     - ``epoch_alias`` (bit 18 by age), the long runs of ``make eco-long-runs``
+     - ``epoch_alias`` (bit 18 by age), the long runs of ``make long-runs``
 
 An exact filter with one register per buffer, marked at each store and cleared in turn at the cycle
 starts, was reviewed too and found correct, but its 1,451 cells and 1,734 nets could not be routed

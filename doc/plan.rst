@@ -669,7 +669,7 @@ Pass-through
 ``dma_pass`` registers the 73 bits in stage 1 at the west pins and again in stage 2 at the east
 pins, so each transfer appears on the east pins exactly two clk_sys cycles after it entered on
 the west pins. ``dma_out_valid`` is low while clk_sys is in reset. The stages hold no logic
-between them, which leaves a whole cycle for the 2.3 mm crossing.
+between them, which leaves a whole cycle for the 2.2 mm crossing.
 
 Memories
 --------
@@ -917,24 +917,82 @@ their channel. The pass-through crosses the middle band from the west edge to th
      - MY
      - mirror of FIFO A
 
-The core is sized from the synthesized cell area. At ``BUFFER_COUNT`` = 128 the netlist holds
-0.314 mm2 of cells. The scan flops add 0.048 mm2, and the clock trees, repair, hold buffers and
-taps add 21 %, the growth measured from the scan netlist to the routed database of run r05, which
-gives 0.453 mm2. The macros with their 10 um keep-outs take 2.089 mm2. At 45 % utilization the
-cells need 1.008 mm2 of free rows. The south tier sets the width: two FIFOs, two lookups and five
-channels of at least 60 um need 2170.2 um, so the core is 2172.1 x 1425.3 um (3.096 mm2, 1.52:1).
-With 10 um die margins, which hold the pins, the ends of the supply straps and the routes to the
-AHB and ring pins over the banks, the die is 2192.36 x 1447.04 um (3.172 mm2), inside the outline
-frozen with the RTL. The routed layout of run r16 holds 0.4591 mm2 of cells, 45.3 % of the free
-core by the own utilization script, with 12,043 um2 of clock-tree cells where r12 had 15,288 um2.
-The message RAM banks sit against the north core edge, inside their keep-outs, so no rows lie above them;
-cells placed in such a strip had to reach the middle band past the corners of the centre column,
-which overflowed the global route at 45 %. The few north-edge pins of the banks are reached
-through the keep-out. Each macro's top edge lies 0.8 um above a multiple of 6.9 um, which keeps
-the router's access to the SRAM pins clean. Of the height left over after the two tiers, most
-goes to the band between them (176 um), where the handler, the status vectors and the
-pass-through lie, and the rest to the band along the south edge (113 um). Each load of a tie cell
-gets its own tie beside it.
+The core is sized from the cell area that the layout flow reaches. At ``BUFFER_COUNT`` = 128 the
+netlist holds 0.316 mm2 of cells and the scan flops add 0.048 mm2. The outline of release 2.0 was
+sized with a growth of 14 % for the clock trees, the repairs and the hold buffers, and 3.3 % of the
+row area for the taps, which gives 0.429 mm2. The macros with their 10 um keep-outs take 2.089 mm2,
+and at 45 % utilization the cells need 0.953 mm2 of free rows. The south tier sets the width: two
+FIFOs, two lookups and five channels of at least 60 um need 2170.2 um. The core is therefore
+2172.1 x 1400.8 um (3.043 mm2, 1.55:1), and with 10 um die margins, which hold the pins, the ends of
+the supply straps and the routes to the AHB and ring pins over the banks, the die is
+2192.36 x 1422.56 um (3.119 mm2, 1.7 % below release 1.1's 3.172 mm2).
+
+The layout on this outline reaches 0.4501 mm2 of cells (run r21), a growth of 19.6 %, so its
+utilization by the floorplan check is 46.6 %, over the 45 % target by more than half a point. The
+outlines sized from the measured growth were tried in run r20: at 20 % (524 rows, the die of release
+1.1) no clock tree candidate met its skew limit and clk_smp arrived 3.5 ns late at ss, and with
+release 1.1's 60 um channels beside the outer banks (522 rows) the global route overflowed by 810
+tracks at the corner of bank 2. The utilization stays open with these figures.
+
+The message RAM banks sit against the north core edge, inside their keep-outs, so no rows lie above
+them. The outer banks stand flush with the west and east keep-outs (``MACRO_EDGE_CHANNEL``),
+because the outer edges of the banks carried only 5 and 4 nets in release 1.1 (21 % and 7 % of the
+vertical tracks there). The banks of each pair keep 60 um between them (27 % and 51 % of their
+vertical tracks used in release 1.1), and the centre column between banks 1 and 2, which carried
+680 nets at 73 % in a width of 266 um, takes the rest, 365 um. The outer banks' read ports (port 1,
+on a long edge of the turned master) then face the die edges, so their data wires run 150 to
+540 um along the bank before the first cell. The south tier keeps channels of 60 um at both edges,
+because FIFO A's write port faces the west edge, where 69 nets ran at 35 %. The figures come from
+``scripts/channel_demand.py`` on the routed layout of run r16, which counts routed wire against the
+tracks of each channel. Of the height left over after the two tiers, 80 % goes to the band between
+them (173 um), where the handler, the status vectors and the pass-through lie and which used 44 % of
+its horizontal tracks in release 1.1, and the rest to the band along the south edge (95 um), which
+used 26 %. Each macro's top edge lies 0.8 um above a multiple of 6.9 um, which keeps the router's
+access to the SRAM pins clean. Each load of a tie cell gets its own tie beside it.
+
+The three reset nets that clear 64 registers or more (``rst_sys_n`` with 1,317 registers, the
+synchronized clk_smp reset with 1,483 and ``rst_ring_n`` with 220) reach their registers through
+buffer trees that the stitch step builds by location after global placement
+(``flow/reset_trees.py``). Each leaf buffer (buf_4) drives at most 32 reset pins, and each trunk
+buffer (buf_8) at most 8 buffers. The repairs size these trees but do not rebuild them. Recovery and
+removal are timed at every corner in both modes like any other check.
+
+The repairs follow the limits of the constraints and the kit, and nothing else:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - value
+     - reason
+   * - slew
+     - 0.75 ns, repaired to 10 % under it at every stage
+     - the constraints' limit; near the limit the extraction reads at most 3.4 % more than the
+       global routes for nine pins in ten and 12 % for 99 in 100, and the ECO rounds repair what
+       still lies over 0.675 ns on the extraction itself (run r20)
+   * - load
+     - the cells' Liberty limits, repaired to 20 % under them
+     - no constraint adds a limit
+   * - wire length
+     - 600 um
+     - the estimates put a 900 um net at 0.43 ns of slew at ss and the extraction at 0.84 ns
+   * - fanout
+     - none
+     - neither the constraints nor Liberty ask for one; the scan enable and reset trees are built
+       with their own fanout
+   * - setup
+     - sizing on the failing paths only (``-few_cells``)
+     - the timer otherwise sizes every cell with spare slack as well (RSZ-9969); on r16's placement
+       that was 5,887 cells for 13,500 um2
+   * - global placement
+     - timing-driven with virtual repair only, one site of padding beside each cell
+     - the placement's own repair kept 40,010 um2 of buffers on r19 that the limits did not need
+       (run r19), and the padding leaves room for the repairs that follow
+
+The placement's wire estimate prices signal wires at met1's resistance and 1.4 times its
+capacitance. With the platform's own values the placement read slew a fifth to two fifths lower than
+the global routes of the same cells, so the repairs that followed the global route added 19,700 um2
+of buffers (run r20).
 
 The clock muxes are placed within 30 um of their clock pins: clk_sys and clk_ring at the north
 edge, clk_smp at the south edge under lookup 0, near the centre of its sinks. Each mux drives the
@@ -992,12 +1050,15 @@ the macro power rests on the SRAMs' typical-only views, the drop figures are est
 RTL freeze
 ----------
 
-The RTL is frozen at commit a3be142. A later change of the RTL needs a reason from a report, a
-review or a failing test, and is recorded with it in the run records.
+The RTL was frozen at commit a3be142. A later change of the RTL needs a reason from a report, a
+review or a failing test, and is recorded with it in the run records. The one change since is the
+duplicate filter's age sweep of release 1.2 (the case ``epoch_alias`` failed on the frozen RTL; runs
+r17 and r18, and the review table's release 1.2 section), which release 2.0 carries in the RTL
+itself.
 
 The standard-cell area measured on the routed database of run r05, taps and all buffers included,
-is 0.4544 mm2. At 45 % utilization the cells need 1.0098 mm2 of free core; with the macros and
+was 0.4544 mm2. At 45 % utilization the cells need 1.0098 mm2 of free core; with the macros and
 their keep-outs (2.0885 mm2) the core is 3.098 mm2, and with the core margins the die is at most
-3.175 mm2 (2176.0 x 1459.0 um at 3:2). The layout is sized to it from the measured growth (see
-Floorplan); since the south tier fixes the width at 2172.1 um, the core is lower than 3:2 and the
-die is 3.172 mm2.
+3.175 mm2 (2176.0 x 1459.0 um at 3:2). That limit stands. The layout is sized under it from the
+growth of 14 % (see Floorplan); since the south tier fixes the width at 2172.1 um, the core is lower
+than 3:2 and the die is 3.119 mm2.

@@ -79,7 +79,7 @@ balance_test_clock scan_delay estimate_wires
 refresh_port_budgets
 
 # setup at the slow corner, then hold in every scene
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) $::env(SETUP_REPAIR_SCOPE)
 # the tree before hold repair, for the count of hold misses by endpoint class
 write_db $tree_dir/6_clock_tree_unrepaired.odb
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)

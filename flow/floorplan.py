@@ -98,6 +98,7 @@ def main():
     aspect = float(setting("CORE_ASPECT_RATIO"))
     halo = float(setting("MACRO_PLACE_HALO").split()[0])
     channel = float(setting("MACRO_PLACE_CHANNEL").split()[0])
+    north_edge, south_edge = (float(v) for v in setting("MACRO_EDGE_CHANNEL").split())
     margin_x, margin_y = (float(v) for v in setting("CORE_MARGIN").split())
     growth = float(setting("PLACE_GROWTH_PERCENT")) / 100
     top_pitch, top_offset = (float(v) for v in setting("MACRO_TOP_GRID").split())
@@ -137,8 +138,8 @@ def main():
 
     # widths of the two tiers at the least channels
     bank_width = bank.height
-    north_least = 4 * bank_width + 5 * channel
-    south_least = 2 * (fifo.width + lookup.width) + 5 * channel
+    north_least = 4 * bank_width + 3 * channel + 2 * north_edge
+    south_least = 2 * (fifo.width + lookup.width) + 3 * channel + 2 * south_edge
     macro_area = sum((m.width + 2 * halo) * (m.height + 2 * halo) for m in [bank] * 4 + [lookup] * 2 + [fifo] * 2)
     free_needed = needed / utilization
     core_area = macro_area + free_needed
@@ -150,10 +151,10 @@ def main():
     height = max(least_height, core_area / width)
 
     # most of the extra height goes to the band between the tiers, where the ports of the banks and
-    # lookups meet the handler and the pass-through crosses; split evenly with the band below the
-    # south tier, the corners of the banks were over their routing capacity
+    # lookups meet the handler and the pass-through crosses, and the rest to the band below the south
+    # tier
     extra = height - least_height
-    middle_band = channel + 0.7 * extra
+    middle_band = channel + float(setting("MIDDLE_BAND_SHARE")) * extra
 
     die_width = snap(width + 2 * margin_x, SITE_WIDTH, "up")
     core_x0 = snap(margin_x, SITE_WIDTH, "up")
@@ -175,17 +176,23 @@ def main():
     middle_top = bank_y
 
     # each tier from both edges inwards on the site grid, so that rounding only widens the centre
-    def columns(widths):
-        left = [snap(core_x0 + channel, SITE_WIDTH, "up")]
+    # an outer macro whose channel is only its keep-out stands flush with it, off the site grid, so
+    # that no sliver of row is left beside it
+    def columns(widths, edge):
+        if edge <= halo:
+            left = [round(core_x0 + halo, 4)]
+            right = [round(core_x1 - halo - widths[3], 4)]
+        else:
+            left = [snap(core_x0 + edge, SITE_WIDTH, "up")]
+            right = [snap(core_x1 - edge - widths[3], SITE_WIDTH, "down")]
         left.append(snap(left[0] + widths[0] + channel, SITE_WIDTH, "up"))
-        right = [snap(core_x1 - channel - widths[3], SITE_WIDTH, "down")]
         right.insert(0, snap(right[0] - channel - widths[2], SITE_WIDTH, "down"))
         return left + right
 
-    north_x = columns([bank_width] * 4)
+    north_x = columns([bank_width] * 4, north_edge)
     south_band_top = middle_top - middle_band - lookup.height
     south_band = south_band_top - core_y0
-    south_x = columns([fifo.width, lookup.width, lookup.width, fifo.width])
+    south_x = columns([fifo.width, lookup.width, lookup.width, fifo.width], south_edge)
 
     # where each port's logic lies
     middle_y = (middle_top + south_band_top + lookup.height) / 2

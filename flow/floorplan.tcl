@@ -39,7 +39,8 @@ proc place_at_pin {inst_name port_name} {
   set box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set width [[$inst getMaster] getWidth]
+  # room for the strongest mux, which the repair stage puts in its place
+  set width [[[ord::get_db] findMaster $::env(CLOCK_MUX_CELL)] getWidth]
   set reach [ord::microns_to_dbu 30]
 
   set nearby {}

@@ -43,7 +43,7 @@ proc repair_on_routes {kinds} {
     repair_slew_and_load $::env(ROUTE_SLEW_MARGIN) $::env(CAP_MARGIN)
   }
   if {"setup" in $kinds} {
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) $::env(SETUP_REPAIR_SCOPE)
   }
   if {"hold" in $kinds} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)

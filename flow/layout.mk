@@ -1,4 +1,4 @@
-LAYOUT_DIR := build/frcc/layout
+LAYOUT_DIR ?= build/frcc/layout
 LAYOUT_SOURCE_NETLIST ?= build/frcc/synth/frcc.v
 KIT_DIR ?= build/kit
 PYTHON ?= python3
@@ -31,11 +31,22 @@ export CORE_ASPECT_RATIO := 0.667
 # round at 5 um (r11b)
 export CORE_MARGIN := 10 10
 # what the trees, repair, hold buffers and taps add to the scan netlist's area on the way to the
-# routed database: 21 % measured on run r05 (0.4544 mm2 routed), so that 45 % of the free core is
-# the routed utilization and the outline is the one frozen with the RTL
-export PLACE_GROWTH_PERCENT := 21
+# routed database; the layout of this outline measured 19.6 % (0.4501 mm2 routed, 46.6 %), and the
+# outlines sized from that gave clock trees outside their limits or overflowed (run r20), so the
+# outline of the first estimate stands and its utilization is listed as open
+export PLACE_GROWTH_PERCENT := 14
 export MACRO_PLACE_HALO := 10 10
 export MACRO_PLACE_CHANNEL := 60 60
+# channels between the outer macros and the core edge, north tier then south tier; the banks' outer
+# edges carried 5 and 4 nets in release 1.1, so the banks stand at their keep-outs and the centre
+# column, at whose mouths release 1.1's channels overflowed with this flow (run r20), takes the
+# 100 um; FIFO A's write port faces the west edge (35 % of its tracks), so the south tier keeps its
+# channels
+export MACRO_EDGE_CHANNEL := 10 60
+# share of the height above the two tiers' least that goes to the middle band; in release 1.1 the
+# middle band carried 44 % of its horizontal tracks (met3 61 %) and the south band 26 %, so the middle
+# band keeps its height and the south band gives up what the smaller core takes
+export MIDDLE_BAND_SHARE := 0.8
 export MACRO_TOP_GRID := 6.9 0.8
 export PLACE_SITE := unithd
 export TAP_CELL_NAME := sky130_fd_sc_hd__tapvpwrvgnd_1
@@ -51,13 +62,40 @@ export SCAN_CHAINS := 8
 export SCAN_LOCKUP_CELL := sky130_fd_sc_hd__dlxtn_1
 export SCAN_OUT_GATE_CELL := sky130_fd_sc_hd__and2_1
 export SCAN_SYNC_FIRST_STAGE := (^|\.)stage1($$|\$$|\[)
+# scan_en reaches the scan enables through a tree of buffers by place, each leaf driving this many
+export SCAN_ENABLE_FANOUT := 24
+
+# reset trees
+# a net that clears this many registers or more gets a tree of buffers by place, built like the scan
+# enable tree: leaves of RESET_TREE_LEAF_LOADS reset pins, and trunk buffers of RESET_TREE_FANOUT below
+# each; the repairs size them afterwards. Release 1.1 left these nets to the repairs' fanout limit,
+# which split rst_sys_n into chains of buffers wherever the placement had put its registers.
+export RESET_TREE_MIN_LOADS := 64
+export RESET_TREE_LEAF_LOADS := 32
+export RESET_TREE_FANOUT := 8
+export RESET_TREE_LEAF_CELL := sky130_fd_sc_hd__buf_4
+export RESET_TREE_TRUNK_CELL := sky130_fd_sc_hd__buf_8
 
 # placement
 export PLACE_DENSITY := 0.60
 export GPL_TIMING_DRIVEN := 1
 export GPL_ROUTABILITY_DRIVEN := 1
-export MAX_FANOUT := 24
-export SLEW_MARGIN := 20
+# the timing-driven placement repairs only in its own estimate and keeps none of it: kept, its buffers
+# were 40,010 um2 that the limits did not need (run r19); one site beside each cell leaves room for
+# the repairs that follow
+export GPL_KEEP_RESIZE_BELOW_OVERFLOW := 0
+export GPL_CELL_PADDING := 1
+# setup repair sizes the cells of failing paths only; without it the timer sizes every cell with spare
+# slack too (5,887 cells on release 1.1's placement)
+export SETUP_REPAIR_SCOPE := -few_cells
+# the placement's estimates price signal wires at met1's resistance and 1.4 times its capacitance per
+# micron: with the platform's own values they read a fifth less slew than the global routes of the same
+# cells, and with these the median of the two agrees for pins of 0.3 to 0.6 ns (run r20)
+export PLACE_SIGNAL_WIRE_RC := 8.929e-4 2.41325e-4
+# every stage repairs slew to 10 % under the limit: the extraction reads at most 3.4 % more than the
+# global routes for nine pins in ten near the limit (12 % for 99 in 100), and the ECO rounds repair
+# what it still finds over that on the extraction itself (run r20)
+export SLEW_MARGIN := 10
 export CAP_MARGIN := 20
 export SETUP_SLACK_MARGIN := 0.0
 export TNS_END_PERCENT := 100
@@ -118,10 +156,7 @@ export HOLD_BUFFER_PREFIX := hold
 export MIN_CLOCK_ROUTING_LAYER := met3
 export ROUTING_LAYER_ADJUSTMENTS := met1 0.0 met2 0.0 met3 0.0 met4 0.0
 export INCREMENTAL_ROUTE_ITERATIONS := 2
-# the sign-off extraction gives about a tenth more wire capacitance than the estimates of the routes,
-# so slew is repaired with more in hand than during placement; 35 % put in 957 buffers on r12's routes,
-# 25 % 495 on r13's, whose extracted slew the ECO and the sign-off passed
-export ROUTE_SLEW_MARGIN := 25
+export ROUTE_SLEW_MARGIN := 10
 export SLEW_REPAIR_ROUNDS := 3
 export DIODE_CELL := sky130_fd_sc_hd__diode_2
 export ANTENNA_RATIO_MARGIN := 30
@@ -150,21 +185,22 @@ MACRO_GDS = $(foreach lef,$(ADDITIONAL_LEFS),$(MACRO_GDS_DIR)/$(basename $(notdi
 
 LAYOUT_KIT_SETTINGS := DESIGN_NAME LAYOUT_THREADS TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES SDC_FILE
 FLOORPLAN_SETTINGS := CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PLACE_GROWTH_PERCENT MACRO_PLACE_HALO \
-  MACRO_PLACE_CHANNEL MACRO_TOP_GRID PLACE_SITE TAP_CELL_NAME ENDCAP_CELL_NAME TAP_DISTANCE IO_PLACER_H IO_PLACER_V
-PLACE_SETTINGS := PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  MACRO_PLACE_CHANNEL MACRO_EDGE_CHANNEL MIDDLE_BAND_SHARE MACRO_TOP_GRID PLACE_SITE TAP_CELL_NAME ENDCAP_CELL_NAME TAP_DISTANCE IO_PLACER_H IO_PLACER_V CLOCK_MUX_CELL
+PLACE_SETTINGS := PLACE_SIGNAL_WIRE_RC PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN GPL_KEEP_RESIZE_BELOW_OVERFLOW GPL_CELL_PADDING MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   DONT_USE_CELLS
-STITCH_SETTINGS := SCAN_CHAINS SCAN_LOCKUP_CELL SCAN_OUT_GATE_CELL SCAN_SYNC_FIRST_STAGE
-REPAIR_SETTINGS := MAX_FANOUT SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT MIN_ROUTING_LAYER \
+STITCH_SETTINGS := PLACE_SIGNAL_WIRE_RC SCAN_CHAINS SCAN_LOCKUP_CELL SCAN_OUT_GATE_CELL SCAN_SYNC_FIRST_STAGE SCAN_ENABLE_FANOUT \
+  RESET_TREE_MIN_LOADS RESET_TREE_LEAF_LOADS RESET_TREE_FANOUT RESET_TREE_LEAF_CELL RESET_TREE_TRUNK_CELL
+REPAIR_SETTINGS := PLACE_SIGNAL_WIRE_RC SETUP_REPAIR_SCOPE SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT MIN_ROUTING_LAYER \
   MAX_ROUTING_LAYER DONT_USE_CELLS TAP_CELL_NAME ENDCAP_CELL_NAME CLOCK_PORTS CLOCK_MUX_CELL TIE_CELL TIE_SEPARATION MAX_WIRE_LENGTH
 SCENE_SETTINGS := CORNERS CELL_LIB_DIR MACRO_LIB_FILES MODE_SDC_FILES
-CLOCK_TREE_SETTINGS := CLOCK_PORTS MODE_PORTS PORT_BUFFER_CELL CTS_MAX_SKEW CTS_CANDIDATES CTS_CANDIDATE_THREADS CTS_CANDIDATE_JOBS \
+CLOCK_TREE_SETTINGS := PLACE_SIGNAL_WIRE_RC CLOCK_PORTS MODE_PORTS PORT_BUFFER_CELL CTS_MAX_SKEW CTS_CANDIDATES CTS_CANDIDATE_THREADS CTS_CANDIDATE_JOBS \
   CTS_AIMS CTS_TYPICAL_SLEW_LIMIT CTS_SKEW_LIMIT CTS_STRENGTHEN_CLOCKS CTS_STRENGTHEN_ROUNDS ESTIMATE_HOOK CTS_SLEW_OPTION CTS_BUFFERS SCAN_TREE_DELAY_CELL \
   SCAN_TREE_DELAY_CELLS SCAN_TREE_TOLERANCE HOLD_SLACK_MARGIN \
-  HOLD_BUFFER_PERCENT HOLD_BUFFER_PREFIX SETUP_SLACK_MARGIN TNS_END_PERCENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  HOLD_BUFFER_PERCENT HOLD_BUFFER_PREFIX SETUP_SLACK_MARGIN SETUP_REPAIR_SCOPE TNS_END_PERCENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   DONT_USE_CELLS
 GLOBAL_ROUTE_SETTINGS := MODE_PORTS MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER \
   ROUTING_LAYER_ADJUSTMENTS INCREMENTAL_ROUTE_ITERATIONS SLEW_REPAIR_ROUNDS ROUTE_SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH \
-  SETUP_SLACK_MARGIN TNS_END_PERCENT HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT HOLD_BUFFER_PREFIX DIODE_CELL \
+  SETUP_SLACK_MARGIN SETUP_REPAIR_SCOPE TNS_END_PERCENT HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT HOLD_BUFFER_PREFIX DIODE_CELL \
   ANTENNA_RATIO_MARGIN DONT_USE_CELLS SCAN_TREE_DELAY_CELL SCAN_TREE_DELAY_CELLS SCAN_TREE_TOLERANCE
 DETAILED_ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAILED_ROUTE_ITERATIONS
 FINAL_SETTINGS := FILL_CELLS EXTRACTION_RULES TAP_CELL_NAME ENDCAP_CELL_NAME HOLD_BUFFER_PREFIX
@@ -205,11 +241,13 @@ $(LAYOUT_DIR)/3_global_place.odb: $(LAYOUT_DIR)/global_place.stamp
 
 $(LAYOUT_DIR)/stitch.stamp: $(LAYOUT_DIR)/3_global_place.odb FORCE
 	$(call layout_stamp,$(LAYOUT_DIR)/3_global_place.odb flow/setup.tcl flow/stitch.tcl flow/scan_chains.py \
-	  flow/lefdef.py,$(STITCH_SETTINGS))
+	  flow/reset_trees.py flow/lefdef.py,$(STITCH_SETTINGS))
 
 $(LAYOUT_DIR)/4_stitched.odb: $(LAYOUT_DIR)/stitch.stamp
 	$(PYTHON) flow/scan_chains.py --def $(LAYOUT_DIR)/3_global_place.def --lef $(SC_LEF) \
 	  --tcl $(LAYOUT_DIR)/stitch_chains.tcl --table $(LAYOUT_DIR)/chains.csv
+	$(PYTHON) flow/reset_trees.py --def $(LAYOUT_DIR)/3_global_place.def --lef $(SC_LEF) \
+	  --tcl $(LAYOUT_DIR)/reset_trees.tcl --table $(LAYOUT_DIR)/reset_trees.csv
 	$(PNR) flow/stitch.tcl > $(LAYOUT_DIR)/4_stitched.log 2>&1 || { tail -40 $(LAYOUT_DIR)/4_stitched.log; exit 1; }
 
 $(LAYOUT_DIR)/repair.stamp: $(LAYOUT_DIR)/4_stitched.odb FORCE
@@ -350,10 +388,22 @@ picture-routed: $(LAYOUT_DIR)/frcc_routed.png
 
 picture: $(LAYOUT_DIR)/frcc_placed.png
 
+# what the slew, load and wire limits and the setup paths need on a placement, with its own repair
+# buffers taken out (NEED_DATABASE, NEED_REPORT), for the run records
+repair-need:
+	NEED_DATABASE=$(NEED_DATABASE) NEED_REPORT=$(NEED_REPORT) $(PNR) scripts/repair_need.tcl
+
+# slew of every pin above SLEW_FLOOR on one database and its parasitics (SLEW_DATABASE, SLEW_PARASITICS,
+# SLEW_OUT), for the run records' comparison of estimates and extraction
+SLEW_FLOOR ?= 0.25
+slew-estimates:
+	SLEW_DATABASE=$(SLEW_DATABASE) SLEW_PARASITICS=$(SLEW_PARASITICS) SLEW_OUT=$(SLEW_OUT) SLEW_FLOOR=$(SLEW_FLOOR) \
+	  $(PNR) scripts/slew_estimates.tcl
+
 check-floorplan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/layout.mk \
 	  --chains $(LAYOUT_DIR)/chains.csv --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 .PHONY: floorplan place place-repair clock-tree global-route detailed-route final gds picture picture-routed \
-  check-floorplan FORCE
+  check-floorplan repair-need slew-estimates FORCE
 FORCE:

@@ -17,14 +17,13 @@ foreach port {LO HI} {
   repair_tie_fanout -separation $::env(TIE_SEPARATION) $::env(TIE_CELL)/$port
 }
 
-# slew, load and fanout; -case_ports takes in the mode inputs, which case analysis would leave alone
-set_max_fanout $::env(MAX_FANOUT) [current_design]
+# slew and load; -case_ports takes in the mode inputs, which case analysis would leave alone
 estimate_wires
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length $::env(MAX_WIRE_LENGTH) \
   -case_ports
 
-# setup at the slow corner
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+# setup at the slow corner, sizing only cells of the failing paths
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) $::env(SETUP_REPAIR_SCOPE)
 
 # clock muxes
 # each clock mux drives the root of its tree, and the strongest mux is about 0.16 ns faster than the

@@ -15,7 +15,6 @@ CLOCK_ROOTS = {"u_clkmux_sys.u_cell": "sys", "u_clkmux_ring.u_cell": "ring", "u_
 # clk_ring has none.
 DOMAIN_ORDER = ["sys", "smp", "ring"]
 CLOCK_GATE = re.compile(r"^sky130_fd_sc_hd__sdlclkp")
-LEAF_FANOUT = 24
 TREE_FANOUT = 12
 
 
@@ -116,7 +115,7 @@ def main():
             sinks.append((component.x, component.y, (inst, "SCE")))
     levels = []
     layer = sinks
-    fanout = LEAF_FANOUT
+    fanout = int(os.environ["SCAN_ENABLE_FANOUT"])
     while len(layer) > 1:
         groups = bisect(layer, fanout)
         level = []

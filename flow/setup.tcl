@@ -26,8 +26,15 @@ proc read_constraints {sdc {tree_built 0}} {
   }
 }
 
-proc estimate_wires {} {
+# wire values of the placement's estimates, per micron
+proc placement_wire_rc {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
+  lassign $::env(PLACE_SIGNAL_WIRE_RC) resistance capacitance
+  set_wire_rc -signal -resistance $resistance -capacitance $capacitance
+}
+
+proc estimate_wires {} {
+  placement_wire_rc
   estimate_parasitics -placement
 }
 

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 read_db $::env(LAYOUT_DIR)/3_global_place.odb
 source $::env(LAYOUT_DIR)/stitch_chains.tcl
+source $::env(LAYOUT_DIR)/reset_trees.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -131,6 +132,30 @@ foreach node $scan_enable_tree {
   set root $buffer
 }
 [$root findITerm A] connect $scan_en
+
+# reset trees, leaves first; each root is fed by the net that fed the registers
+set leaf_master [$db findMaster $::env(RESET_TREE_LEAF_CELL)]
+set trunk_master [$db findMaster $::env(RESET_TREE_TRUNK_CELL)]
+foreach tree $reset_trees {
+  lassign $tree net_name nodes
+  set reset_net [$block findNet $net_name]
+  foreach node $nodes {
+    lassign $node name depth x y loads
+    set buffer [odb::dbInst_create $block [expr {$depth == 0 ? $leaf_master : $trunk_master}] $name]
+    set net [odb::dbNet_create $block "${name}_out"]
+    [$buffer findITerm X] connect $net
+    foreach load $loads {
+      lassign $load inst_name pin
+      set iterm [[$block findInst $inst_name] findITerm $pin]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $buffer setPlacementStatus PLACED
+    set root $buffer
+  }
+  [$root findITerm A] connect $reset_net
+}
 global_connect
 
 # every scan flop stitched

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Standard-cell area of one or more layouts, by the class of cell: what synthesis gave, and what the
-layout flow added on the way (scan, clock trees, repairs, hold buffers, ties, diodes, taps).
+layout flow added on the way (scan, clock and reset trees, repairs, hold buffers, ties, diodes, taps).
 
 Each DEF is read with the cell LEFs. Fill and decap cells (the end caps too) are left out, as the
 utilization check leaves them out, so the total here is the utilization check's cell area."""
@@ -20,6 +20,7 @@ CLASSES = [
     ("clock_tree", "clock-tree buffers and inverters"),
     ("clock_gates", "clock gates and clock muxes"),
     ("scan", "scan enable buffers, lockup latches, chain-end gates"),
+    ("reset_tree", "reset tree buffers"),
     ("repair", "repair buffers and inverters"),
     ("ports", "port buffers"),
     ("remapped", "logic remapped by timing repair"),
@@ -79,6 +80,8 @@ def classify(name, master, args):
         return "clock_gates"
     if re.match(r"^scan_(en_buffer|lockup|out_gate)_", name):
         return "scan"
+    if name.startswith("reset_buffer_"):
+        return "reset_tree"
     if REPAIR.match(name):
         return "repair"
     if PORT.match(name):

@@ -308,9 +308,9 @@ def check_chains(report, design, masters, settings, table):
                  + (f": {(missing + extra)[:3]}" if missing or extra else ""))
     report.check("chain ends", not ends, "no chain ends on a synchronizer's first stage" + (f": {ends}" if ends else ""))
 
-    # scan_en reaches every scan enable through buffers, none of which drives more than the fanout limit
+    # scan_en reaches every scan enable through buffers, none of which drives more than the tree's leaf fanout
     enable = netlist.pin_net.get(("PIN", "scan_en"))
-    limit = int(setting(settings, "MAX_FANOUT"))
+    limit = int(setting(settings, "SCAN_ENABLE_FANOUT"))
     reached, widest, queue, strays = set(), 0, [enable], []
     while queue:
         net = queue.pop()
