@@ -99,6 +99,7 @@ def main():
     halo = float(setting("MACRO_PLACE_HALO").split()[0])
     channel = float(setting("MACRO_PLACE_CHANNEL").split()[0])
     north_edge, south_edge = (float(v) for v in setting("MACRO_EDGE_CHANNEL").split())
+    lookup_channel = float(setting("LOOKUP_CHANNEL"))
     margin_x, margin_y = (float(v) for v in setting("CORE_MARGIN").split())
     growth = float(setting("PLACE_GROWTH_PERCENT")) / 100
     top_pitch, top_offset = (float(v) for v in setting("MACRO_TOP_GRID").split())
@@ -139,7 +140,7 @@ def main():
     # widths of the two tiers at the least channels
     bank_width = bank.height
     north_least = 4 * bank_width + 3 * channel + 2 * north_edge
-    south_least = 2 * (fifo.width + lookup.width) + 3 * channel + 2 * south_edge
+    south_least = 2 * (fifo.width + lookup.width) + 2 * channel + lookup_channel + 2 * south_edge
     macro_area = sum((m.width + 2 * halo) * (m.height + 2 * halo) for m in [bank] * 4 + [lookup] * 2 + [fifo] * 2)
     free_needed = needed / utilization
     core_area = macro_area + free_needed
