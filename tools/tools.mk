@@ -9,6 +9,9 @@ export CTS_SLEW_OPTION := -max_slew
 # how the layout tool switches between its own wire estimates and the platform's (flow/clock_tree.tcl)
 export ESTIMATE_HOOK := tools/estimates.tcl
 export PLACEMENT_REPORTS := tools/placement_reports.tcl
+# the layout tool's option that keeps setup repair to the cells of failing paths; without it the
+# tool sizes every cell with spare slack too (5,887 cells on release 1.1's placement)
+export SETUP_REPAIR_SCOPE := -few_cells
 
 SIM := poppy
 SIM_RUN := $(SIM) sim --threads $(THREADS) --build-threads $(THREADS)
