@@ -88,9 +88,8 @@ export GPL_ROUTABILITY_DRIVEN := 1
 # the repairs that follow
 export GPL_KEEP_RESIZE_BELOW_OVERFLOW := 0
 export GPL_CELL_PADDING := 1
-# setup repair sizes the cells of failing paths only; without it the timer sizes every cell with spare
-# slack too (5,887 cells on release 1.1's placement)
-export SETUP_REPAIR_SCOPE := -few_cells
+# options that keep setup repair to the cells of failing paths, where the layout tool has them
+export SETUP_REPAIR_SCOPE ?=
 # the placement's estimates price signal wires at met1's resistance and 1.4 times its capacitance per
 # micron: with the platform's own values they read a fifth less slew than the global routes of the same
 # cells, and with these the median of the two agrees for pins of 0.3 to 0.6 ns (run r20)
