@@ -248,6 +248,99 @@ An exact filter with one register per buffer, marked at each store and cleared i
 starts, was reviewed too and found correct, but its 1,451 cells and 1,734 nets could not be routed
 into the message handler's channel between the message RAM banks of release 1.1 (run r17).
 
+Release 2.0
+-----------
+
+The floorplan of release 2.0 (the Floorplan section of the specification) was read against the
+requirements by a reviewer who had no part in deriving it, with trial m of run r20 as its layout.
+The reviewer worked the area and pin counts, the channel widths, the pass-through, the IR drop and
+the clock insertion through the outline. The rows give what the review found and where it went.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The section counted the taps inside the growth, where the floorplan script adds them as 3.3 %
+       of the row area on top, and a settings comment still cited run r05's 21 %.
+     - minor
+     - The section and the comment give the growth and the taps apart.
+     - the floorplan report of run r21 against the section
+   * - F2
+     - The utilization was worked against the free core of the floorplan script, not of the
+       floorplan check, which clips the keep-outs at the core edge; on that basis the recovered
+       area is worth 3.4 rows, not less than one, and trial m lay at 45.6 % before its ECO.
+     - serious
+     - The section quotes the check's figure. The outlines sized nearer 45 % (m, n, o) lost the
+       trees, the setup or the route, and release 2.0 keeps trial i's outline at 46.6 %, which is
+       listed as open.
+     - the own utilization check of run r21; runs/r20
+   * - F3
+     - Every edge holds its pins: 122 north at 2.30 um, 27 south, 73 west and 73 east at 2.04 um
+       inside the middle band, each pass-through bit straight across.
+     - none
+     - 
+     - the floorplan check's pin sides of run r21
+   * - F4
+     - The pins move against release 1.1 (the pass-through by the band's height, the north pins by
+       the wider centre column), and no document said so.
+     - serious
+     - The integration notes list the new die, the pin spans and pitches per edge and the
+       antenna figures; the order is unchanged.
+     - the hand-off check and ``pin_order.csv`` of run r21 against a rebuild of release 1.1
+   * - F5
+     - With the outer banks flush with their keep-outs, their read ports face the die edges with
+       no rows beside them, so each ``dout1`` wire runs 150 to 540 um before the first cell.
+     - serious
+     - Not fixed. The sign-off of run r21 fails the load of these 64 pins (up to 256 fF against
+       27.56 fF). Every outline with rows beside the outer banks (trials n and p to u) overflowed
+       the global route.
+     - the sign-off's electrical check of run r21; ``signoff/pending``
+   * - F6
+     - The channel widths hold on average but not at the mouths, such as that of the channel
+       between banks 2 and 3 into the middle band, where trial m had 96 crowded gcells.
+     - minor
+     - The run record names that mouth as the tightest place of the outline; trial i routed it
+       with tracks to spare.
+     - the global route overflow of each trial (runs/r20)
+   * - F7
+     - Both bands have room: about 40 % of the middle band's tracks and 30 % of the south band's.
+     - none
+     - 
+     - the global route congestion report of run r21
+   * - F8
+     - Nothing places the pass-through's stages at their edges (in trial m both lay near the east
+       pins), and the Pass-through section gave a 2.3 mm crossing on a 2.19 mm die.
+     - minor
+     - The section gives 2.2 mm; the placement is left to the placer, and the port budgets
+       are timed at every corner.
+     - the sign-off's slack of run r21, the integration notes' tolerated mismatch
+   * - F9
+     - The section gives no drop figure and no share of the 3 % for the block, and a hand estimate
+       of the banks' current on their met5 straps (26 mV) lies far above the sign-off's 2.7 mV of
+       release 1.1.
+     - minor
+     - The integration notes give the block's drop from the sign-off and leave the rest of the 3 %
+       to the top. Whether the sign-off's analysis draws the macro current through the banks' own
+       straps was not checked.
+     - the sign-off's ir check of run r21
+   * - F10
+     - In trial m, clk_smp arrived 3.514 ns late at ss against 3.0 ns, and no tree candidate met
+       its limits.
+     - serious
+     - Release 2.0 keeps trial i's outline, whose tree meets its limits.
+     - the own clock report of run r21
+   * - F11
+     - In trial m, clk_sys skew with the SRAM clock pins was 0.606 ns at ss against 0.6 ns.
+     - minor
+     - As F10.
+     - the own clock report of run r21
+
 Mutants that survive
 --------------------
 
@@ -256,7 +349,9 @@ Of the eight that survived the testbench of run r05, three are now caught by che
 the specification: the status read right after ``rst_smp_n`` falls (``resets``, mutant 30), frame
 IDs above 1023 on both channels (``high_ids``, mutant 90) and a NIT that an offset correction cuts
 to 5 or 6 microticks (``short_nit``, mutant 104). The other five change nothing that the
-specification promises at the ports.
+specification promises at the ports. With the RTL of release 2.0 the draw numbers two of them
+differently: the sign-off of run r21 reports the same mutations of ``transmit_channel`` (channel B)
+and ``transfer_engine`` as survivors 92 and 107.
 
 .. list-table::
    :header-rows: 1

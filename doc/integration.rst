@@ -6,30 +6,51 @@ ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, final netlist, SPEF for each corner
 both modes and the pass-through pin order. ``make handoff`` writes them to
 ``build/frcc/handoff/``. The ports, registers and their behaviour are given in the FRCC interface.
 
-Release 1.2
+Release 2.0
 -----------
 
-Release 1.2 is the database of release 1.1 with the message handler's duplicate filter fixed by a
-functional ECO. Its pin order and the pins, shapes and obstructions of its abstract are those of
-release 1.1 (``make eco-handoff`` compares them), so a top built on release 1.1 takes it without a
-change of floorplan or pins. The antenna figures of 14 AHB input pins differ, because the ECO
-connects new gates to their nets inside or routes those nets again (run r18). A top that checks
-antennas across the block's edge must read them from the new abstract, and the input pin loads from
-the new timing views. The table below lists every figure that changed, with release 1.1's value
-under before and release 1.2's under after (an empty cell is a figure that the abstract leaves out).
-It is the file that ``make eco-handoff`` writes with ``scripts/antenna_changes.py``, copied from run
-r18 to ``doc/antenna_changes_1.2.csv``. The views of release 1.2 are written to
-``build/eco/handoff/``. As software sees it, the other channel's
-copy of the same slot and cycle is dropped only when it comes within two cycles of the stored copy,
-at any distance from earlier copies, and never after a clk_sys reset. Bit 18 of header word 3 is
-cleared by the handler 1024 to 1151 cycles after a frame is stored, and word 3 of every buffer is
-written 0 by the handler in the first 260 clk_sys cycles or so after ``rst_sys_n`` rises, during
-which the host should not write it. The FRCC interface gives the details under the message RAM's
-address map.
+Release 2.0 carries the duplicate filter's fix of release 1.2 in its RTL and has a new layout. For
+the top level the changes against release 1.1 are these:
 
-.. csv-table:: Antenna figures of release 1.2's abstract that differ from release 1.1's
-   :file: antenna_changes_1.2.csv
+.. list-table::
    :header-rows: 1
+
+   * - item
+     - release 1.1
+     - release 2.0
+   * - die
+     - 2192.36 x 1447.04 um (3.172 mm2)
+     - 2192.36 x 1422.56 um (3.119 mm2), the same width
+   * - pin sides, layers and order
+     - as listed below
+     - unchanged (``pin_order.csv`` of both releases is the same)
+   * - pass-through pins, west and east
+     - 584.46 to 731.34 um at 2.04 um
+     - 565.42 to 712.30 um at 2.04 um, every pin 19.04 um lower
+   * - north pins (AHB, ring, interrupt, clocks and resets)
+     - 981.41 to 1211.41 um at 1.84 um
+     - 952.43 to 1239.93 um at 2.30 um, each pin moved by up to 29 um along the edge
+   * - south pins (FlexRay, clk_smp, scan)
+     - unchanged
+     - unchanged
+   * - antenna figures of the abstract
+     - largest gate-referred area ratio 592 (``ahb_hwdata[3]``), 28 pins over 100
+     - largest 739 (``ahb_hwdata[7]``), 30 pins over 100; the figures of 268 pins differ
+   * - supply pins
+     - met5, at both ends of every met5 strap
+     - the same, on the shorter die
+   * - power and static drop
+     - 69.95 mW, 0.153 % static drop (run r16)
+     - 70.78 mW, 0.153 % static drop (run r21, estimates)
+
+A top built on release 1.1 must take the new abstract, move the block's neighbours to the new pin
+heights and read the antenna figures and input loads from the new views. As software sees it,
+release 2.0 behaves as release 1.2: the other channel's copy of the same slot and cycle is dropped
+only when it comes within two cycles of the stored copy, at any distance from earlier copies, and
+never after a clk_sys reset. Bit 18 of header word 3 is cleared by the handler 1024 to 1151 cycles
+after a frame is stored, and word 3 of every buffer is written 0 by the handler in the first 260
+clk_sys cycles or so after ``rst_sys_n`` rises, during which the host should not write it. The FRCC
+interface gives the details under the message RAM's address map.
 
 Pass-through pins
 -----------------
@@ -60,9 +81,10 @@ The functional clocks enter at their pins (``clk_sys`` and ``clk_ring`` north, `
 south, under lookup 0) into clock muxes placed at those pins. The neighbours' trees must be matched
 to the block's insertion delay, so that the pass-through and AHB budgets hold at the top. The table
 gives the arrival at the block's registers and SRAM clock pins, from the clock port, as late
-arrivals with the SDC's 5 % derate on the sign-off's extracted parasitics of run r16
+arrivals with the SDC's 5 % derate on the sign-off's extracted parasitics of run r21
 (``make check-clocks``). Figures that include the SRAM clock pins rest on the SRAMs' typical-only
-views and are estimates.
+views and are estimates. clk_smp's last arrival at ss is over its 3.0 ns target, which is listed as
+open.
 
 .. list-table:: Insertion delay in ns (first, mean, last arrival)
    :header-rows: 1
@@ -72,28 +94,27 @@ views and are estimates.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - clk_sys
-     - 2.661, 2.892, 3.156
-     - 1.467, 1.588, 1.743
-     - 0.961, 1.043, 1.147
+     - 2.606, 2.833, 3.127
+     - 1.423, 1.541, 1.703
+     - 0.939, 1.011, 1.126
    * - clk_smp
-     - 2.467, 2.714, 2.836
-     - 1.382, 1.514, 1.578
-     - 0.921, 1.009, 1.046
+     - 2.939, 3.127, 3.318
+     - 1.653, 1.754, 1.838
+     - 1.077, 1.144, 1.180
    * - clk_ring
-     - 2.123, 2.194, 2.299
-     - 1.162, 1.203, 1.266
-     - 0.778, 0.795, 0.825
+     - 2.464, 2.546, 2.702
+     - 1.319, 1.372, 1.459
+     - 0.866, 0.893, 0.940
 
-Release 1.1 rebuilt the trees (runs r13 to r16): the clock pins and the clock muxes stand where they
-stood in 1.0, so the pin order and the LEF are unchanged, but every insertion delay above moved, by
-up to 0.37 ns at ss (clk_sys, last register), and a top that matched 1.0's figures must be matched
-again.
+Release 2.0 rebuilt the trees on its new placement, so every insertion delay moved against release
+1.1, by up to 0.48 ns at ss (clk_smp, last register), and a top matched to release 1.1 must be
+matched again.
 
 The port budgets count from the mean arrival at the block's registers, which the Liberty views
 carry. A neighbour whose clock reaches its registers later than that mean takes the time from the
 block's input setup and output hold slack, and one whose clock is earlier from the input hold and
 output setup slack. The table gives the mismatch that each interface tolerates, from the sign-off's
-port-path slacks of run r16 (``scripts/port_mismatch.py``). The fast corner binds: the top's trees
+port-path slacks of run r21 (``scripts/port_mismatch.py``). The fast corner binds: the top's trees
 must match the block's mean arrival to within the ff column.
 
 .. list-table:: Tolerated mismatch of the neighbour's clock in ns (later, earlier)
@@ -104,21 +125,21 @@ must match the block's mean arrival to within the ff column.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - pass-through (clk_sys)
-     - 1.281, 1.959
-     - 0.507, 1.231
-     - 0.189, 0.909
+     - 1.332, 1.288
+     - 0.563, 0.850
+     - 0.252, 0.671
    * - AHB-Lite and interrupts (clk_sys)
-     - 1.144, 1.534
-     - 0.661, 0.787
-     - 0.403, 0.485
+     - 1.727, 0.706
+     - 0.851, 0.371
+     - 0.521, 0.206
    * - configuration ring (clk_ring)
-     - 1.783, 2.123
-     - 0.895, 1.058
-     - 0.548, 0.685
+     - 1.719, 1.043
+     - 0.829, 0.520
+     - 0.509, 0.311
    * - FlexRay transmitters (clk_smp)
-     - 1.433, 4.250
-     - 0.727, 5.577
-     - 0.463, 6.112
+     - 1.919, 3.193
+     - 0.980, 5.001
+     - 0.629, 5.756
 
 Resets and test
 ---------------
@@ -137,10 +158,10 @@ Supplies
 The block's supplies are ``VDD`` and ``VSS``, with pins on met5 at both ends of every met5 strap,
 where the top's grid joins it. The block routes signals on met1 to met4 and blocks all layers over
 its area in the abstract. The static drop inside the block counts against the top's budget, since
-the drops of the two levels add: fed at those pins, the block drops 0.153 % (2.7 mV) of the supply (sign-off
-of run r16, an estimate because the SRAM power rests on their typical views), which leaves the top
-the rest of the 3 % per rail.
+the drops of the two levels add: fed at those pins, the block drops 0.153 % (2.75 mV) of the supply
+at 70.78 mW (sign-off of run r21, an estimate because the SRAM power rests on their typical views),
+which leaves the top the rest of the 3 % per rail.
 
 Scan chains enter and leave on the south edge. In shift mode clk_scan reaches the three trees
 through clock delay cells on the early muxes' test inputs, and the mean arrival at the registers
-is 5.426 ns at ss (sign-off of run r16); the tester's timing counts from it.
+is 5.727 ns at ss (sign-off of run r21); the tester's timing counts from it.

@@ -932,7 +932,8 @@ utilization by the floorplan check is 46.6 %, over the 45 % target by more than 
 outlines sized from the measured growth were tried in run r20: at 20 % (524 rows, the die of release
 1.1) no clock tree candidate met its skew limit and clk_smp arrived 3.5 ns late at ss, and with
 release 1.1's 60 um channels beside the outer banks (522 rows) the global route overflowed by 810
-tracks at the corner of bank 2. The utilization stays open with these figures.
+tracks at the corner of bank 2. At 18 % (521 rows) setup missed by 2.5 ns after the tree stage and
+the global route overflowed by 6 tracks. The utilization stays open with these figures.
 
 The message RAM banks sit against the north core edge, inside their keep-outs, so no rows lie above
 them. The outer banks stand flush with the west and east keep-outs (``MACRO_EDGE_CHANNEL``),
@@ -941,7 +942,11 @@ vertical tracks there). The banks of each pair keep 60 um between them (27 % and
 vertical tracks used in release 1.1), and the centre column between banks 1 and 2, which carried
 680 nets at 73 % in a width of 266 um, takes the rest, 365 um. The outer banks' read ports (port 1,
 on a long edge of the turned master) then face the die edges, so their data wires run 150 to
-540 um along the bank before the first cell. The south tier keeps channels of 60 um at both edges,
+540 um along the bank before the first cell, and the sign-off of run r21 finds 64 of these pins over
+their load limit (up to 256 fF against 27.56 fF). That is open. Of nine outlines with rows beside
+the outer banks (run r20), only one routed, with 20 um of rows there, 40 um at the south edges and
+100 um between the lookups (``LOOKUP_CHANNEL``), and it missed recovery on the reset tree of
+``rst_sys_n``. The south tier keeps channels of 60 um at both edges,
 because FIFO A's write port faces the west edge, where 69 nets ran at 35 %. The figures come from
 ``scripts/channel_demand.py`` on the routed layout of run r16, which counts routed wire against the
 tracks of each channel. Of the height left over after the two tiers, 80 % goes to the band between
@@ -981,9 +986,9 @@ The repairs follow the limits of the constraints and the kit, and nothing else:
      - neither the constraints nor Liberty ask for one; the scan enable and reset trees are built
        with their own fanout
    * - setup
-     - sizing on the failing paths only (``-few_cells``)
-     - the timer otherwise sizes every cell with spare slack as well (RSZ-9969); on r16's placement
-       that was 5,887 cells for 13,500 um2
+     - sizing on the failing paths only (``SETUP_REPAIR_SCOPE``)
+     - the timer otherwise sizes every cell with spare slack as well; on r16's placement that was
+       5,887 cells for 13,500 um2
    * - global placement
      - timing-driven with virtual repair only, one site of padding beside each cell
      - the placement's own repair kept 40,010 um2 of buffers on r19 that the limits did not need

@@ -171,3 +171,30 @@ commands and what followed from it.
      - 280 gcells in the functional route, routed clean
      - clean
      - 0.464
+   * - `r19 <r19-repair-area.rst>`_
+     - bd9e26b (release 1.1's layout flow)
+     - tree stage; global route failed
+     - +0.627 (tree stage)
+     - 0.00
+     - +0.453 (tree stage, ss)
+     - 235
+     - not routed
+     - 0.441 (tree stage)
+   * - `r20 <r20-repair-recovery.rst>`_
+     - trials before cb05e8c
+     - placement to final, 23 trials
+     - +0.252 (trial i, flow's final report)
+     - 0.00
+     - +0.098 (trial i, ff)
+     - 0 on h, i, m; 1 to 810 on the others
+     - clean on h, i, m
+     - 0.450 (trial i)
+   * - `r21 <r21-release-2.0.rst>`_
+     - cb05e8c
+     - clean checkout to GDS, whole sign-off, release 2.0
+     - +0.285 (recovery; setup +0.340)
+     - 0.00
+     - +0.111 (ff)
+     - 0
+     - clean
+     - 0.450

@@ -112,3 +112,31 @@ on r12.
 CI rehearsal: ``.ci/run`` with an empty HOME in a clean clone of fa7365b passed in 1,237 s
 (function 1,032 s, placement 55 s, equivalence 58 s, early sign-off 77 s, floorplan, scan and reset
 checks 13 s).
+
+Release criteria
+----------------
+
+Release 1.1 changes only the layout flow, its reports and the documents: the RTL, the constraints'
+budgets and the testbench are those of 1.0. The exit criteria of release 1.1 and their evidence:
+
+.. list-table::
+   :header-rows: 1
+
+   * - criterion
+     - evidence
+   * - ``make signoff`` from a clean checkout: SIGNOFF PASS, every own check passing, ``signoff/pending`` empty
+     - run r16
+   * - ``signoff run signoff/frcc.toml --release`` on that build
+     - SIGNOFF PASS, 29 passed; not applicable: lock (no shared lock beside the clone), frozen, rebuilt, levels, faults (runs/r16)
+   * - setup and hold in both modes at every corner, the SRAM hold margin, hold buffers under 8 %, DRC and LVS as in 1.0
+     - sign-off of r16; ``make check-hold-classes`` and ``check-hold-area`` of r16
+   * - clk_smp and clk_sys insertion under their targets at ss, tt and ff; a budget stage by stage
+     - own clock report of r16; the budget against the built tree in runs/r16
+   * - utilization 45 % within half a point at the frozen die
+     - own utilization script of r16
+   * - cell area by class for r05, r12 and the new layout
+     - runs/r15 and runs/r16 (``scripts/cell_area.py``)
+   * - ``runs/signoff.csv`` recorded from the release layout
+     - recorded on r15's layout, which r16 rebuilt byte for byte; the record check of r16 passes
+   * - the hand-off views, the integration notes and the picture follow the new layout
+     - ``make handoff`` and its check in r16; doc/integration.rst; doc/images/frcc_routed.png

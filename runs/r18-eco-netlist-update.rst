@@ -338,3 +338,37 @@ What failed or went unchecked
 * CI passed from clean clones with an empty HOME in 1,580 s at 991b133 (a sign-off ran beside it),
   1,680 s at d5a276c on an idle machine, and 1,270 s at 529b783, where the sign-off's function and
   ECO bench checks run on 8 cores in place of 4 (the function part from 1,218 s to 784 s).
+
+Release criteria
+----------------
+
+Release 1.2 changes the RTL only through ``eco/``, and the layout only by the functional ECO on the
+database of release 1.1. The criteria of release 1.2 and their evidence:
+
+.. list-table::
+   :header-rows: 1
+
+   * - criterion
+     - evidence
+   * - the failing case as a test, failing on the frozen RTL
+     - ``epoch_alias`` at 2048 and 4096 cycles and ``duplicates`` (runs/r17 quotes the failing lines)
+   * - the fix for any gap, stated once, with its cost
+     - specification, Message handler, Ownership; FRCC interface, address map; 13 registers, +389 cells in synthesis
+   * - a review by a reader with no part in the fix, its findings tested
+     - the review table's release 1.2 section, rows E1 to E5; E3 by ``duplicates/host_write_in_sweep`` and its bad-copy check
+   * - the patched copy passes the whole bench, coverage and mutants
+     - sign-off of run r18; CI runs the design and bench checks
+   * - the ECO's netlist proved equal to the patched RTL
+     - equiv and rtl of run r18: 7,697 of 7,697 registers
+   * - the ECO's goals derived before the run
+     - runs/r18; 999 cells added, 221 removed, 0 moved, 4,768 nets routed again
+   * - every target of the specification on the new layout
+     - all but utilization (45.8 %, pending)
+   * - LEF abstract and pin order equal to release 1.1's
+     - pin order equal; the abstract equal but for the antenna figures of 14 AHB input pins (run r18)
+   * - ``signoff run signoff/frcc_eco.toml --release`` on that build
+     - SIGNOFF PASS frcc_eco, 30 passed; not applicable: lock (no shared lock beside the clone), rebuilt, levels, faults (run r18)
+   * - ``make signoff`` from a clean checkout: both releases
+     - clean clone of 991b133 (run r18): release 1.1 by ``make signoff-base``, every part passing and the final DEF of r16 (sha256 starting ac5b3a7b); release 1.2 by ``make eco`` and ``make eco-handoff``, the sign-off with ``--record`` (SIGNOFF PASS, 29 passed), then ``make eco-checks`` (every own check but utilization) and ``make eco-long-runs``, the parts that ``make signoff-eco`` runs, because the recorded figures were r17's
+   * - CI with the patched copy's checks, near 20 minutes
+     - 1,270 s from a clean clone with an empty HOME at 529b783 (1,680 s at d5a276c, with the sign-off's checks on 4 cores)

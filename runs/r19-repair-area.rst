@@ -22,7 +22,7 @@ of its chain. Macros are left out of the totals below.
      - what it added or removed (um2)
    * - global placement, timing-driven
      - 423,113
-     - 7,062 ``rebuffer`` cells kept, 40,010; 2,336 cells resized, +3,560; growth 11.8 % (GPL-1013)
+     - 7,062 ``rebuffer`` cells kept, 40,010; 2,336 cells resized, +3,560; growth 11.8 %
    * - scan stitch
      - 425,844
      - scan enable tree, 357 buffers, 2,680
@@ -40,7 +40,7 @@ of its chain. Macros are left out of the totals below.
        of bank 2 where the centre column opens into the middle band
 
 Release 1.1's own database, read the same way (r16), took 41,720 um2 of ``rebuffer`` cells at
-global placement (GPL-0107, +12 %), then about 5,000 um2 of slew buffers and 5,400 um2 of hold
+global placement (+12 %), then about 5,000 um2 of slew buffers and 5,400 um2 of hold
 buffers at global route; its standard cells grew from 423,300 um2 after global placement to 459,100 um2 at the
 end.
 

@@ -7,7 +7,7 @@ slew repair after global routing. This run changes the flow at each cause and ju
 placement and global route, on the area by class, the slack and the overflow. The RTL, the
 constraints and the testbench are those of bd9e26b. Each trial ran ``make final`` in its own layout
 folder on 4 threads; the figures of trials a to g come from the logs of that time, whose folders
-did not survive a change of machine, and trials h to m were run again from committed scripts.
+did not survive a change of machine; trials h to w ran from the scripts of this record.
 
 The changes
 -----------
@@ -20,7 +20,7 @@ The changes
 - The three reset nets that clear 64 registers or more get buffer trees by location in the stitch
   step (``flow/reset_trees.py``): 1 + 6 + 54 buffers for the synchronized clk_smp reset, 1 + 6 + 49
   for ``rst_sys_n`` and 1 + 8 for ``rst_ring_n``.
-- Setup repair sizes only the cells of failing paths (``-few_cells``) at placement, after the clock
+- Setup repair sizes only the cells of failing paths (``SETUP_REPAIR_SCOPE``) at placement, after the clock
   tree and after global routing.
 - The outline: the outer banks stand flush with their keep-outs, the centre column is 365 um wide,
   and 80 % of the spare height goes to the middle band (the Floorplan section of the specification).
@@ -57,12 +57,12 @@ Standard-cell area is that of the own utilization script, macros left out.
      - as a, with one site of padding
      - first global route clean, tree stage setup +1.334 ns and hold +0.468 ns at ss; after the
        route stage's repairs (1,455 slew buffers, 1,372 resizes, 399 hold buffers) overflow of 473
-       at the mouth between banks 2 and 3, which led to ``-few_cells`` at every setup repair
+       at the mouth between banks 2 and 3, which led to setup repair on failing paths only at every stage
    * - g
      - as f, placement not timing-driven
      - overflow 1
    * - h
-     - as f with ``-few_cells``, the reset trees and the new outline at 14 % growth
+     - as f with setup repair on failing paths only, the reset trees and the new outline at 14 % growth
      - routed clean, 451,770 um2 at the end (46.8 %), 47,476 um2 of repair buffers; the route
        stage's slew repair alone added 19,723 um2 (3,335 buffers, 4,796 slew violations)
    * - i
@@ -90,8 +90,52 @@ Standard-cell area is that of the own utilization script, macros left out.
        810 tracks, 213 % at (1614.6, 745.2) um, the corner of bank 2 at the mouth of the 265 um
        centre column
 
-Release 2.0 takes the flow and outline of trial i (run r21). The outlines sized from the measured
-growth, m and n, lost the clock trees or the route, so i's utilization of 46.6 % stays open.
+   * - o
+     - as i, growth 18 % (521 rows, die 2192.36 x 1438.88 um), which puts i's cells at about 45 %
+     - one tree candidate within its limits (clk_smp last 3.071 ns), but setup -2.509 ns at ss after
+       the tree stage on 41 endpoints of ``u_engine.u_macrotick``; global route overflow of 6
+       tracks, 147 % at (607.2, 483.0) um between FIFO A and lookup 0
+
+   * - p
+     - as i, 30 um beside the outer banks (20 um of rows), centre column 325 um
+     - tree candidates within their limits; setup -0.678 ns at ss after the tree stage; global route
+       overflow of 3 tracks, 138 % at (1338.6, 648.6) um in the middle band under bank 2
+   * - q
+     - as p, growth 18 % (521 rows)
+     - global route overflow of 179 at the south-west corner of bank 3
+   * - r
+     - as p, the whole spare height to the middle band (201 um, south band 67 um)
+     - setup -1.644 ns after the tree stage; global route overflow of 444
+   * - s
+     - as p, 90 % of the spare height to the middle band (187 um)
+     - global route overflow of 1,317
+   * - t
+     - as i, 25 um beside the outer banks (15 um of rows, the least that takes a tap)
+     - setup -1.177 ns after the tree stage; global route overflow of 4
+   * - u
+     - as p, growth 16 % (518 rows)
+     - global route overflow of 440
+   * - v
+     - as p, 40 um at the south edges and 100 um between the lookups (``LOOKUP_CHANNEL``), where p
+       and t had overflowed
+     - first global route clean; trees within their limits (clk_smp last 2.489 ns at the tree
+       stage, against 2.679 ns for i); recovery -0.578 ns at ss after global route on
+       ``rst_sys_n``'s tree into ``u_buffer_status``; the ECO rounds repaired 83 nets for slew on the
+       extraction, their route kept 2 violations and the extraction stopped on 4 touching nets
+   * - w
+     - as v with 25 um beside the outer banks
+     - global route overflow of 46
+
+Release 2.0 takes the flow and outline of trial i (run r21). Its sign-off (run r21) found that the
+read data pins (``dout1``) of the outer banks, which face the die edges with no rows beside them,
+drive 64 wires of up to 256 fF against their 27.56 fF limit: the repairs had no place for a buffer
+near them (the route stage of h, i and m warned of it, and the warning was not read until then). The
+outlines with rows beside the outer banks, n and p to w, lost the route or, in v, the recovery
+and the ECO route, and the outlines sized from the measured growth, m to o, lost the clock trees,
+the setup or the route. Trial v is the nearest to a layout that passes: its placement and trees
+are the best of the run, and what it lacks is the reset tree's timing into the buffer status and an
+ECO route that closes. Both the load of
+those pins and i's utilization of 46.6 % stay open.
 
 Trial h showed where the rest went. Its route stage found 4,796 slew violations. The script
 ``scripts/slew_estimates.tcl`` (``make slew-estimates``) lists the slew of every pin above 0.25 ns at
@@ -161,5 +205,5 @@ What failed or was not checked
 Trials k and l overflowed by 1 and 6 tracks at the mouth of the channel between banks 2 and 3 into
 the middle band; h, i and m routed there with a few tracks to spare, so that mouth is the tightest
 place of the outline. Why the trees of m and n, on outlines 25 and 19 um taller than i's, missed
-their skew limits was not found. The sign-off ran only on the layout of
+their skew limits, and why o's tree stage left the macrotick paths 2.5 ns short, was not found. The sign-off ran only on the layout of
 run r21; the trials were judged by the flow's own reports.

@@ -1,21 +1,21 @@
 name,figure,value
 frcc,bench_channel_cycles_per_word,254.7
-frcc,bench_handler_cycles_per_word,1.414
+frcc,bench_handler_cycles_per_word,1.423
 frcc,bench_workload_end_ns,1.5409e+06
 frcc,bench_workload_start_ns,967900
-frcc,cell_area_um2,442921
-frcc,core_area_um2,3.09588e+06
-frcc,die_area_um2,3.17243e+06
-frcc,excepted_endpoints,876
+frcc,cell_area_um2,434644
+frcc,core_area_um2,3.04271e+06
+frcc,die_area_um2,3.11876e+06
+frcc,excepted_endpoints,880
 frcc,exceptions,17
-frcc,hold_slack_ns,0.047
+frcc,hold_slack_ns,0.110753
 frcc,max_delays_ns,60.2
 frcc,period_ns,13.333
-frcc,power_mw,69.9523
-frcc,setup_slack_ns,1.01082
-frcc,synth_cells,30248
-frcc,timed_endpoints,37902
-frcc,wire_length_um,2.66478e+06
+frcc,power_mw,70.7795
+frcc,setup_slack_ns,0.284764
+frcc,synth_cells,30637
+frcc,timed_endpoints,37974
+frcc,wire_length_um,2.88496e+06
 frcc_eco,bench_channel_cycles_per_word,254.7
 frcc_eco,bench_handler_cycles_per_word,1.423
 frcc_eco,bench_workload_end_ns,1.5409e+06
