@@ -190,8 +190,8 @@ commands and what followed from it.
      - clean on h, i, m
      - 0.450 (trial i)
    * - `r21 <r21-release-2.0.rst>`_
-     - cb05e8c
-     - clean checkout to GDS, whole sign-off, release 2.0
+     - cb05e8c, again at 8bfcb25
+     - clean checkout to GDS, whole sign-off (OPEN: electrical), release 2.0
      - +0.285 (recovery; setup +0.340)
      - 0.00
      - +0.111 (ff)

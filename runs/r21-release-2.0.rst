@@ -133,4 +133,20 @@ What is open
 - clk_smp's last register at ss, 3.318 ns against 3.0 ns.
 - Utilization, 46.6 %.
 
+Again from a clean checkout
+---------------------------
+
+With the new record and the pending rows committed, a fresh clone of commit 8bfcb25 ran
+``make signoff`` in 3,627 s and rebuilt the same final DEF (sha256 starting f56486a4)::
+
+   signoff: synth pass in 15 s
+   signoff: layout pass in 1353 s
+   signoff: handoff pass in 140 s, check_handoff: PASS, 12 views of frcc, 295 ports on their DEF edges, 40736 nets in each SPEF, 3 timing views in corner order
+   signoff: sign-off fail in 1551 s, SIGNOFF OPEN frcc (not signed off): 28 passed; open: electrical; not applicable: lock, frozen, rebuilt, levels, faults
+   signoff: checks fail in 491 s
+   signoff: long runs pass in 77 s
+
+The own checks failed on clk_smp's insertion at ss (3.318 ns) and on utilization (46.6 %), as above.
+A CI rehearsal from a clean clone of the same commit with an empty HOME passed in 801 s.
+
 ``signoff run signoff/frcc.toml --release`` was not run, because the sign-off does not pass.

@@ -63,9 +63,10 @@ Open, in `signoff/pending`:
   lost the clock trees, the setup or the route (runs/r20).
 
 The sign-off's recorded figures (`runs/signoff.csv`) were taken again from this layout with
-`--record` on the same build (run r21). With them the record check passes, and with the electrical
-row of `signoff/pending` the electrical check reads OPEN (run on its own in r21). `signoff run
-signoff/frcc.toml --release` was not run, since the sign-off does not pass. The review of the new floorplan (the review table's release 2.0 section) found the first open
+`--record` (run r21). `make signoff` from a clean clone of commit 8bfcb25 then rebuilt the same
+final DEF and gave SIGNOFF OPEN frcc: 28 passed, open: electrical, with the two own checks above
+failing and every other part passing (3,627 s). `signoff run signoff/frcc.toml --release` was not
+run, since the sign-off does not pass. The review of the new floorplan (the review table's release 2.0 section) found the first open
 item among its eleven rows. Known weaknesses that stand: the placement of the pass-through's two
 stages is left to the placer, and five mutants survive, argued equivalent in the review table.
 
@@ -78,14 +79,14 @@ The landed repository carries no tags; each release is named by its commit.
 | 1.0 | b2a832f (layout flow of 1207652) | r12 | SIGNOFF PASS, 29 passed; three own targets in `signoff/pending` | `git checkout b2a832f`, then `make signoff` |
 | 1.1 | fa7365b | r16 | SIGNOFF PASS, 29 passed; every own check passes; `signoff/pending` empty | `git checkout fa7365b`, then `make signoff` (53 minutes); rebuilt again beside run r21 (final DEF sha256 starting ac5b3a7b) |
 | 1.2 | 991b133 | r18 | SIGNOFF PASS frcc_eco, 29 passed, and 30 with `--release`; not signed off as a release (utilization 45.8 %) | `git checkout 991b133`, then `make signoff`, which builds release 1.1 and then the functional ECO |
-| 2.0 | cb05e8c (layout flow), with the documents of the commit that carries this table | r21 | SIGNOFF FAIL on electrical (OPEN with its pending row), the record taken again from this layout; two own checks fail (clk_smp insertion, utilization); not signed off | `make signoff` at any later commit (final DEF sha256 starting f56486a4, 78 minutes beside other runs) |
+| 2.0 | cb05e8c (layout flow), with the documents of the commit that carries this table | r21 | SIGNOFF OPEN, 28 passed, open: electrical (clean clone of 8bfcb25); two own checks fail (clk_smp insertion, utilization); not signed off | `make signoff` at any later commit (final DEF sha256 starting f56486a4, 60 minutes) |
 
 The release criteria of 1.1 and 1.2 and the history of the functional ECO are in runs/r16, r17 and
 r18.
 
 ## Using the repository
 
-The test command is `make ci` (`.ci/run` installs what it needs and calls it; 1,067 s from a clean clone with an empty HOME at commit 8bb3123, with the sign-off's checks on 8 cores). It runs the
+The test command is `make ci` (`.ci/run` installs what it needs and calls it; 801 s from a clean clone with an empty HOME at commit 8bfcb25, with the sign-off's checks on 8 cores). It runs the
 sign-off's lock, design, bench, coverage and mutant checks, the flow through placement,
 equivalence of the placed netlist with the RTL, the early sign-off on the placed design, the
 floorplan check, the scan shift simulation, the four-state reset simulation, and the long bench runs
