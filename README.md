@@ -11,8 +11,8 @@ at 80 MHz at ss, 1.60 V, 100 C, in a functional and a scan-shift mode.
 
 Release 2.0 carries the duplicate filter's fix of release 1.2 in its RTL, and a layout flow whose
 repairs take only what the constraints' limits and the failing paths need (runs r19 and r20). It
-is **not signed off**: its sign-off fails on the load of 64 SRAM read data pins, clk_smp arrives
-late at ss, and its utilization is over the target (all three in `signoff/pending`).
+is **not signed off**: its sign-off leaves the load of 64 SRAM read data pins open, clk_smp
+arrives late at ss, and its utilization is over the target (all three in `signoff/pending`).
 
 Release 2.0, sign-off and own checks of run r21 (a clean clone of commit cb05e8c):
 
