@@ -69,15 +69,19 @@ export SCAN_SYNC_FIRST_STAGE := (^|\.)stage1($$|\$$|\[)
 export SCAN_ENABLE_FANOUT := 24
 
 # reset trees
-# a net that clears this many registers or more gets a tree of buffers by place, built like the scan
-# enable tree: leaves of RESET_TREE_LEAF_LOADS reset pins, and trunk buffers of RESET_TREE_FANOUT below
-# each; the repairs size them afterwards. Release 1.1 left these nets to the repairs' fanout limit,
-# which split rst_sys_n into chains of buffers wherever the placement had put its registers.
+# a net that clears this many registers or more gets a tree of buffers by place: leaves of
+# RESET_TREE_LEAF_LOADS reset pins, trunk buffers of RESET_TREE_FANOUT below each, and repeaters on
+# every wire longer than RESET_TREE_REPEATER_DISTANCE. The tree's cells and nets are kept from the
+# repairs: left to them, they made the trunk cells the smallest of their kind and strung chains of up to
+# 30 buffers along its wires, and recovery into the buffer status missed by 0.58 to 2.7 ns at ss (run
+# r20, trial v; run r23, trial a). The sizes keep each net well under the slew limit at ss: a leaf drives
+# 24 pins within about 100 um, a trunk cell four wires of at most 300 um.
 export RESET_TREE_MIN_LOADS := 64
-export RESET_TREE_LEAF_LOADS := 32
-export RESET_TREE_FANOUT := 8
-export RESET_TREE_LEAF_CELL := sky130_fd_sc_hd__buf_4
-export RESET_TREE_TRUNK_CELL := sky130_fd_sc_hd__buf_8
+export RESET_TREE_LEAF_LOADS := 24
+export RESET_TREE_FANOUT := 4
+export RESET_TREE_LEAF_CELL := sky130_fd_sc_hd__buf_8
+export RESET_TREE_TRUNK_CELL := sky130_fd_sc_hd__buf_16
+export RESET_TREE_REPEATER_DISTANCE := 300
 
 # placement
 export PLACE_DENSITY := 0.60
@@ -191,7 +195,7 @@ FLOORPLAN_SETTINGS := CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PLACE_GROWT
 PLACE_SETTINGS := PLACE_SIGNAL_WIRE_RC PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN GPL_KEEP_RESIZE_BELOW_OVERFLOW GPL_CELL_PADDING MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   DONT_USE_CELLS
 STITCH_SETTINGS := PLACE_SIGNAL_WIRE_RC SCAN_CHAINS SCAN_LOCKUP_CELL SCAN_OUT_GATE_CELL SCAN_SYNC_FIRST_STAGE SCAN_ENABLE_FANOUT \
-  RESET_TREE_MIN_LOADS RESET_TREE_LEAF_LOADS RESET_TREE_FANOUT RESET_TREE_LEAF_CELL RESET_TREE_TRUNK_CELL
+  RESET_TREE_MIN_LOADS RESET_TREE_LEAF_LOADS RESET_TREE_FANOUT RESET_TREE_LEAF_CELL RESET_TREE_TRUNK_CELL RESET_TREE_REPEATER_DISTANCE
 REPAIR_SETTINGS := PLACE_SIGNAL_WIRE_RC SETUP_REPAIR_SCOPE SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT MIN_ROUTING_LAYER \
   MAX_ROUTING_LAYER DONT_USE_CELLS TAP_CELL_NAME ENDCAP_CELL_NAME CLOCK_PORTS CLOCK_MUX_CELL TIE_CELL TIE_SEPARATION MAX_WIRE_LENGTH
 SCENE_SETTINGS := CORNERS CELL_LIB_DIR MACRO_LIB_FILES MODE_SDC_FILES

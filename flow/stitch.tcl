@@ -136,6 +136,7 @@ foreach node $scan_enable_tree {
 # reset trees, leaves first; each root is fed by the net that fed the registers
 set leaf_master [$db findMaster $::env(RESET_TREE_LEAF_CELL)]
 set trunk_master [$db findMaster $::env(RESET_TREE_TRUNK_CELL)]
+set kept {}
 foreach tree $reset_trees {
   lassign $tree net_name nodes
   set reset_net [$block findNet $net_name]
@@ -152,9 +153,13 @@ foreach tree $reset_trees {
     }
     $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $buffer setPlacementStatus PLACED
+    lappend kept $buffer $net
     set root $buffer
   }
   [$root findITerm A] connect $reset_net
+}
+foreach object $kept {
+  $object setDoNotTouch 1
 }
 global_connect
 
