@@ -193,13 +193,20 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   global_route -end_incremental -congestion_iterations $::env(INCREMENTAL_ROUTE_ITERATIONS) -allow_congestion
   set round_violations 0
   if {[dict size $touched] > 0} {
+    # a call that ends with violations is followed by further calls, which go on from its wires
     set blockages [block_unlisted_contacts]
-    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-      -output_drc $reports/$::env(ECO_OUTPUT)_drc_$round.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
+    for {set call 1} {$call <= $::env(ECO_ROUTE_CALLS)} {incr call} {
+      detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+        -output_drc $reports/$::env(ECO_OUTPUT)_drc_$round.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
+      set drc_file [open $reports/$::env(ECO_OUTPUT)_drc_$round.rpt]
+      set round_violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
+      close $drc_file
+      puts "eco: round $round, route call $call leaves $round_violations violations"
+      if {$round_violations == 0} {
+        break
+      }
+    }
     release_unlisted_contacts $blockages
-    set drc_file [open $reports/$::env(ECO_OUTPUT)_drc_$round.rpt]
-    set round_violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
-    close $drc_file
   }
   set violations [expr {$violations + $round_violations}]
   puts $summary "round $round: diodes added $diodes, nets repaired for slew [llength $eco_nets],\

@@ -178,6 +178,9 @@ export ECO_CUT_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky13
 export ECO_SLEW_MARGIN := 10
 # each round extracts the routes again and repairs what the last reroute left near the slew limit
 export ECO_ROUNDS := 3
+# detailed route calls in each round at most; a call that leaves violations may close them in the next
+# (run r20, trial v: 2 violations after one call)
+export ECO_ROUTE_CALLS := 3
 # the constraints' design-wide limit, in ns
 export MAX_TRANSITION := 0.75
 export ECO_BUFFER_CELL := sky130_fd_sc_hd__buf_4
@@ -319,7 +322,7 @@ $(LAYOUT_DIR)/antenna_pins.txt: $(LAYOUT_DIR)/8_detailed_route.odb flow/antenna_
 	  || { tail -20 $(LAYOUT_DIR)/antenna_check.log; exit 1; }
 
 ECO_SETTINGS = $(SCENE_SETTINGS) $(DETAILED_ROUTE_SETTINGS) MODE_PORTS INCREMENTAL_ROUTE_ITERATIONS DIODE_CELL \
-  ECO_EXTRACTION_RULES ECO_CUT_LEF ECO_SLEW_MARGIN ECO_ROUNDS MAX_WIRE_LENGTH MAX_TRANSITION ECO_BUFFER_CELL ECO_CLOCK_SLEW CAP_MARGIN
+  ECO_EXTRACTION_RULES ECO_CUT_LEF ECO_SLEW_MARGIN ECO_ROUNDS ECO_ROUTE_CALLS MAX_WIRE_LENGTH MAX_TRANSITION ECO_BUFFER_CELL ECO_CLOCK_SLEW CAP_MARGIN
 ECO_INPUTS = $(SCENE_VIEWS) $(ECO_EXTRACTION_RULES) $(ECO_CUT_LEF) flow/setup.tcl flow/scenes.tcl flow/pin_contacts.tcl \
   flow/eco.tcl
 
