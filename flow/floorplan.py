@@ -101,10 +101,7 @@ def main():
     north_edge, south_edge = (float(v) for v in setting("MACRO_EDGE_CHANNEL").split())
     lookup_channel = float(setting("LOOKUP_CHANNEL"))
     margin_x, margin_y = (float(v) for v in setting("CORE_MARGIN").split())
-    growth = float(setting("PLACE_GROWTH_PERCENT")) / 100
     top_pitch, top_offset = (float(v) for v in setting("MACRO_TOP_GRID").split())
-    tap_cell = setting("TAP_CELL_NAME")
-    tap_distance = float(setting("TAP_DISTANCE"))
 
     # cell area of the netlist, and what scan adds
     cell_area = 0.0
@@ -124,10 +121,10 @@ def main():
         if twin != cell:
             flops += 1
             scan_area += masters[twin].width * masters[twin].height - area
-    # taps and end caps, taken as one tap width in every tap distance of row
-    tap_area_share = masters[tap_cell].width / tap_distance
-    needed = (cell_area + scan_area) * (1 + growth)
-    needed /= 1 - tap_area_share
+
+    # the core is sized for the routed cell area of the last layout, over the free core as the
+    # utilization check counts it (core less each macro and its keep-out, clipped at the core edge)
+    needed = float(setting("LAYOUT_CELL_AREA")) * 1e6
 
     # macros by role
     banks = find(instances, BANK, r"g_mram\[(\d+)\]")
@@ -143,38 +140,19 @@ def main():
     south_least = 2 * (fifo.width + lookup.width) + 2 * channel + lookup_channel + 2 * south_edge
     macro_area = sum((m.width + 2 * halo) * (m.height + 2 * halo) for m in [bank] * 4 + [lookup] * 2 + [fifo] * 2)
     free_needed = needed / utilization
-    core_area = macro_area + free_needed
 
     # four site steps of rounding are lost when the columns are put on the site grid
-    width = max(north_least, south_least, math.sqrt(core_area / aspect)) + 4 * SITE_WIDTH
+    width = max(north_least, south_least, math.sqrt((macro_area + free_needed) / aspect)) + 4 * SITE_WIDTH
     width = snap(width, SITE_WIDTH, "up")
     least_height = 2 * channel + halo + bank.width + lookup.height
-    height = max(least_height, core_area / width)
-
-    # most of the extra height goes to the band between the tiers, where the ports of the banks and
-    # lookups meet the handler and the pass-through crosses, and the rest to the band below the south
-    # tier
-    extra = height - least_height
-    middle_band = channel + float(setting("MIDDLE_BAND_SHARE")) * extra
 
     die_width = snap(width + 2 * margin_x, SITE_WIDTH, "up")
     core_x0 = snap(margin_x, SITE_WIDTH, "up")
     core_y0 = snap(margin_y, ROW_HEIGHT, "up")
-    rows = math.ceil(height / ROW_HEIGHT)
     core_x1 = core_x0 + snap(width, SITE_WIDTH, "up")
-    core_y1 = round(core_y0 + rows * ROW_HEIGHT, 4)
-    die_height = snap(core_y1 + margin_y, ROW_HEIGHT, "up")
 
     def top_on_grid(top, mode):
         return round(snap(top - top_offset, top_pitch, mode) + top_offset, 4)
-
-    # north tier: banks turned, inside their keep-outs at the core edge and with their top edges on
-    # the routing grid; rows above the banks only drew the handler away from the banks' ports and
-    # crowded the corners of the centre column, and the few pins on the north edges of the banks
-    # are reached through the keep-out and the die margin
-    bank_top = top_on_grid(core_y1 - halo, "up")
-    bank_y = round(bank_top - bank.width, 4)
-    middle_top = bank_y
 
     # each tier from both edges inwards on the site grid, so that rounding only widens the centre
     # an outer macro whose channel is only its keep-out stands flush with it, off the site grid, so
@@ -191,40 +169,76 @@ def main():
         return left + right
 
     north_x = columns([bank_width] * 4, north_edge)
-    south_band_top = middle_top - middle_band - lookup.height
-    south_band = south_band_top - core_y0
     south_x = columns([fifo.width, lookup.width, lookup.width, fifo.width], south_edge)
 
-    # where each port's logic lies
-    middle_y = (middle_top + south_band_top + lookup.height) / 2
-    handler = (core_x0 + width / 2, middle_y)
-    engine = (core_x0 + width / 2, core_y0 + south_band / 2)
-    codec = {0: (south_x[0] + fifo.width / 2, core_y0 + south_band / 2),
-             1: (south_x[3] + fifo.width / 2, core_y0 + south_band / 2)}
+    def outline(rows):
+        core_y1 = round(core_y0 + rows * ROW_HEIGHT, 4)
+        height = core_y1 - core_y0
 
-    # R270 is no mirror image of R90 and would put the east banks' port 0 address and clock pins on
-    # their north edges, so the mirrored turns are offered too
-    placements = []
-    for index in range(4):
-        def origin(orient, index=index):
-            return (north_x[index], bank_y)
-        orient = best_orientation(bank, TURNED, origin, {0: handler, 1: handler})
-        placements.append((banks[index], BANK, north_x[index], bank_y, orient))
+        # north tier: banks turned, inside their keep-outs at the core edge and with their top edges
+        # on the routing grid; rows above the banks only drew the handler away from the banks' ports
+        # and crowded the corners of the centre column, and the few pins on the north edges of the
+        # banks are reached through the keep-out and the die margin
+        bank_top = top_on_grid(core_y1 - halo, "up")
+        bank_y = round(bank_top - bank.width, 4)
+        middle_top = bank_y
 
-    def south_origin(x, master):
-        def origin(orient):
-            _, height = placed_size(master, orient)
-            return (x, top_on_grid(south_band_top + height, "up") - height)
-        return origin
+        # most of the extra height goes to the band between the tiers, where the ports of the banks
+        # and lookups meet the handler and the pass-through crosses, and the rest to the band below
+        # the south tier
+        extra = height - least_height
+        middle_band = channel + float(setting("MIDDLE_BAND_SHARE")) * extra
+        south_band_top = middle_top - middle_band - lookup.height
+        south_band = south_band_top - core_y0
 
-    for channel_index, x in ((0, south_x[0]), (1, south_x[3])):
-        origin = south_origin(x, fifo)
-        orient = best_orientation(fifo, UNTURNED, origin, {0: codec[channel_index], 1: handler})
-        placements.append((fifos[channel_index], FIFO, *origin(orient), orient))
-    for lookup_index, x in ((0, south_x[1]), (1, south_x[2])):
-        origin = south_origin(x, lookup)
-        orient = best_orientation(lookup, UNTURNED, origin, {0: handler, 1: engine})
-        placements.append((lookups[lookup_index], LOOKUP, *origin(orient), orient))
+        # where each port's logic lies
+        middle_y = (middle_top + south_band_top + lookup.height) / 2
+        handler = (core_x0 + width / 2, middle_y)
+        engine = (core_x0 + width / 2, core_y0 + south_band / 2)
+        codec = {0: (south_x[0] + fifo.width / 2, core_y0 + south_band / 2),
+                 1: (south_x[3] + fifo.width / 2, core_y0 + south_band / 2)}
+
+        # R270 is no mirror image of R90 and would put the east banks' port 0 address and clock pins
+        # on their north edges, so the mirrored turns are offered too
+        placements = []
+        for index in range(4):
+            def origin(orient, index=index):
+                return (north_x[index], bank_y)
+            orient = best_orientation(bank, TURNED, origin, {0: handler, 1: handler})
+            placements.append((banks[index], BANK, north_x[index], bank_y, orient))
+
+        def south_origin(x, master):
+            def origin(orient):
+                _, height = placed_size(master, orient)
+                return (x, top_on_grid(south_band_top + height, "up") - height)
+            return origin
+
+        for channel_index, x in ((0, south_x[0]), (1, south_x[3])):
+            origin = south_origin(x, fifo)
+            orient = best_orientation(fifo, UNTURNED, origin, {0: codec[channel_index], 1: handler})
+            placements.append((fifos[channel_index], FIFO, *origin(orient), orient))
+        for lookup_index, x in ((0, south_x[1]), (1, south_x[2])):
+            origin = south_origin(x, lookup)
+            orient = best_orientation(lookup, UNTURNED, origin, {0: handler, 1: engine})
+            placements.append((lookups[lookup_index], LOOKUP, *origin(orient), orient))
+
+        # free core as the utilization check counts it
+        blocked = 0.0
+        for _, cell, x, y, orient in placements:
+            placed_width, placed_height = placed_size(masters[cell], orient)
+            x1, y1 = max(x - halo, core_x0), max(y - halo, core_y0)
+            x2, y2 = min(x + placed_width + halo, core_x1), min(y + placed_height + halo, core_y1)
+            blocked += max(0.0, x2 - x1) * max(0.0, y2 - y1)
+        free = (core_x1 - core_x0) * height - blocked
+        return core_y1, middle_band, south_band, south_band_top, middle_top, codec, placements, free
+
+    rows = math.ceil(least_height / ROW_HEIGHT)
+    while True:
+        core_y1, middle_band, south_band, south_band_top, middle_top, codec, placements, free = outline(rows)
+        if needed / free <= utilization:
+            break
+        rows += 1
+    die_height = snap(core_y1 + margin_y, ROW_HEIGHT, "up")
 
     with open(args.tcl, "w") as out:
         out.write(f"set die_area {{0 0 {die_width} {die_height}}}\n")
@@ -248,11 +262,8 @@ def main():
     with open(args.report, "w") as out:
         out.write(f"netlist cell area           {cell_area / 1e6:.4f} mm2 ({cells} cells, {flops} flops)\n")
         out.write(f"scan flop growth            {scan_area / 1e6:.4f} mm2\n")
-        out.write(f"repair, tree, hold growth   {growth * 100:.0f} %\n")
-        out.write(f"taps and end caps           {tap_area_share * 100:.1f} % of row area\n")
-        out.write(f"expected cell area          {needed / 1e6:.4f} mm2\n")
-        out.write(f"macros with keep-outs       {macro_area / 1e6:.4f} mm2\n")
-        out.write(f"free area at {utilization * 100:.0f} %          {free_needed / 1e6:.4f} mm2\n")
+        out.write(f"routed cell area            {needed / 1e6:.4f} mm2 (last layout)\n")
+        out.write(f"free core                   {free / 1e6:.4f} mm2, {100 * needed / free:.1f} % utilization\n")
         out.write(f"core                        {core_x1 - core_x0:.2f} x {core_y1 - core_y0:.2f} um "
                   f"({(core_x1 - core_x0) * (core_y1 - core_y0) / 1e6:.3f} mm2, aspect {(core_x1 - core_x0) / (core_y1 - core_y0):.2f})\n")
         out.write(f"least widths                north tier {north_least:.1f} um, south tier {south_least:.1f} um\n")

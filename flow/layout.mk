@@ -30,26 +30,24 @@ export CORE_ASPECT_RATIO := 0.667
 # and, in the north, the routes to the AHB and ring pins over the banks, which went a millimetre
 # round at 5 um (r11b)
 export CORE_MARGIN := 10 10
-# what the trees, repair, hold buffers and taps add to the scan netlist's area on the way to the
-# routed database; the layout of this outline measured 19.6 % (0.4501 mm2 routed, 46.6 %), and the
-# outlines sized from that gave clock trees outside their limits or overflowed (run r20), so the
-# outline of the first estimate stands and its utilization is listed as open
-export PLACE_GROWTH_PERCENT := 14
+# routed standard-cell area of the last layout, as the utilization check counts it (run r21), for which
+# the core is sized; a growth factor on the netlist missed it by 1.6 points (run r20)
+export LAYOUT_CELL_AREA := 0.4501
 export MACRO_PLACE_HALO := 10 10
 export MACRO_PLACE_CHANNEL := 60 60
-# channels between the outer macros and the core edge, north tier then south tier; the banks' outer
-# edges carried 5 and 4 nets in release 1.1, so the banks stand at their keep-outs and the centre
-# column, at whose mouths release 1.1's channels overflowed with this flow (run r20), takes the
-# 100 um; FIFO A's write port faces the west edge (35 % of its tracks), so the south tier keeps its
-# channels
-export MACRO_EDGE_CHANNEL := 10 60
+# channels between the outer macros and the core edge, north tier then south tier; the outer banks'
+# read ports face the die edges, and their 64 read data pins drove up to 256 fF against 27.56 fF with
+# no rows beside them (run r21), so 20 um of rows stand there; the south tier gives 20 um of its edge
+# channels to the channel between the lookups, where the outlines with rows beside the banks overflowed
+# (run r20, trials p, t and v)
+export MACRO_EDGE_CHANNEL := 30 40
 # share of the height above the two tiers' least that goes to the middle band; in release 1.1 the
 # middle band carried 44 % of its horizontal tracks (met3 61 %) and the south band 26 %, so the middle
 # band keeps its height and the south band gives up what the smaller core takes
 export MIDDLE_BAND_SHARE := 0.8
 # least channel between the two lookups, where the clk_smp trunk and the lookups' read ports rise into
 # the middle band
-export LOOKUP_CHANNEL := 60
+export LOOKUP_CHANNEL := 100
 export MACRO_TOP_GRID := 6.9 0.8
 export PLACE_SITE := unithd
 export TAP_CELL_NAME := sky130_fd_sc_hd__tapvpwrvgnd_1
@@ -193,7 +191,7 @@ MACRO_GDS_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds
 MACRO_GDS = $(foreach lef,$(ADDITIONAL_LEFS),$(MACRO_GDS_DIR)/$(basename $(notdir $(lef))).gds)
 
 LAYOUT_KIT_SETTINGS := DESIGN_NAME LAYOUT_THREADS TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES SDC_FILE
-FLOORPLAN_SETTINGS := CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PLACE_GROWTH_PERCENT MACRO_PLACE_HALO \
+FLOORPLAN_SETTINGS := CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN LAYOUT_CELL_AREA MACRO_PLACE_HALO \
   MACRO_PLACE_CHANNEL MACRO_EDGE_CHANNEL MIDDLE_BAND_SHARE LOOKUP_CHANNEL MACRO_TOP_GRID PLACE_SITE TAP_CELL_NAME ENDCAP_CELL_NAME TAP_DISTANCE IO_PLACER_H IO_PLACER_V CLOCK_MUX_CELL
 PLACE_SETTINGS := PLACE_SIGNAL_WIRE_RC PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN GPL_KEEP_RESIZE_BELOW_OVERFLOW GPL_CELL_PADDING MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   DONT_USE_CELLS
