@@ -40,6 +40,13 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 estimate_wires
 
+# the trunks that the settings ask for, kept as laid out
+source $::env(LAYOUT_DIR)/clock_trunks.tcl
+if {[llength $trunk_cells]} {
+  source $::env(FLOW_DIR)/clock_trunks.tcl
+  estimate_wires
+}
+
 # one tree per domain from its clock mux, the macro clock pins among the register sinks
 # leaf clusters by count and span; the tree's slew aim at the register pins goes through the option that the
 # tools' settings name, where the tree builder has one

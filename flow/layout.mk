@@ -145,6 +145,17 @@ export CTS_STRENGTHEN_ROUNDS := 12
 # with buffers alone clk_smp arrived about 0.6 ns later at the slow corner
 export CTS_BUFFERS := sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16 \
   sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
+# clock trunks of inverters, laid out by script from the sinks of each clock mux named here: the mux
+# drives one inverter beside it, which feeds a root at the middle of the sinks and, each through an odd
+# number of repeaters, every clock gate behind which CLOCK_TRUNK_GATE_LOADS registers or more lie; below
+# the root an H-tree of CLOCK_TRUNKS' count of taps; repeaters go on wires longer than the reach; the tree
+# builder builds below the taps and behind the gates. Trunks for clk_smp (four taps) and clk_sys (one)
+# gave trees no earlier than the builder's own (run r23, trial c), so none is asked for.
+export CLOCK_TRUNKS ?=
+export CLOCK_TRUNK_CELL := sky130_fd_sc_hd__clkinv_16
+export CLOCK_TRUNK_REACH := 600
+export CLOCK_TRUNK_GATE_LOADS := 128
+export CLOCK_TRUNK_GATE_TAPS := 0
 # clk_scan reaches the three clock muxes at different times; the early ones get delay cells in steps
 # of about 0.5 ns at the slow corner, at the tree stage and again on the global routes
 export SCAN_TREE_DELAY_CELL := sky130_fd_sc_hd__clkdlybuf4s25_2
@@ -202,6 +213,7 @@ REPAIR_SETTINGS := PLACE_SIGNAL_WIRE_RC SETUP_REPAIR_SCOPE SLEW_MARGIN CAP_MARGI
 SCENE_SETTINGS := CORNERS CELL_LIB_DIR MACRO_LIB_FILES MODE_SDC_FILES
 CLOCK_TREE_SETTINGS := PLACE_SIGNAL_WIRE_RC CLOCK_PORTS MODE_PORTS PORT_BUFFER_CELL CTS_MAX_SKEW CTS_CANDIDATES CTS_CANDIDATE_THREADS CTS_CANDIDATE_JOBS \
   CTS_AIMS CTS_TYPICAL_SLEW_LIMIT CTS_SKEW_LIMIT CTS_STRENGTHEN_CLOCKS CTS_STRENGTHEN_ROUNDS ESTIMATE_HOOK CTS_SLEW_OPTION CTS_BUFFERS SCAN_TREE_DELAY_CELL \
+  CLOCK_TRUNKS CLOCK_TRUNK_CELL CLOCK_TRUNK_REACH CLOCK_TRUNK_GATE_LOADS CLOCK_TRUNK_GATE_TAPS \
   SCAN_TREE_DELAY_CELLS SCAN_TREE_TOLERANCE HOLD_SLACK_MARGIN \
   HOLD_BUFFER_PERCENT HOLD_BUFFER_PREFIX SETUP_SLACK_MARGIN SETUP_REPAIR_SCOPE TNS_END_PERCENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   DONT_USE_CELLS
@@ -270,12 +282,15 @@ SCENE_VIEWS = $(foreach corner,$(CORNERS),$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(cor
 
 $(LAYOUT_DIR)/clock_tree.stamp: $(LAYOUT_DIR)/5_placed.odb FORCE
 	$(call layout_stamp,$(LAYOUT_DIR)/5_placed.odb $(SCENE_VIEWS) flow/setup.tcl flow/scenes.tcl \
-	  flow/clock_tree.tcl flow/tree_choice.py flow/tree_choice.tcl $(ESTIMATE_HOOK),$(SCENE_SETTINGS) $(CLOCK_TREE_SETTINGS))
+	  flow/clock_tree.tcl flow/clock_trunks.py flow/clock_trunks.tcl flow/tree_choice.py flow/tree_choice.tcl \
+	  $(ESTIMATE_HOOK),$(SCENE_SETTINGS) $(CLOCK_TREE_SETTINGS))
 
 # every candidate tree in a session of its own with its own pinned thread count, then the choice
 TREES_DIR := $(LAYOUT_DIR)/trees
 $(LAYOUT_DIR)/6_clock_tree.odb: $(LAYOUT_DIR)/clock_tree.stamp
 	@rm -rf $(TREES_DIR) && mkdir -p $(TREES_DIR)
+	$(PYTHON) flow/clock_trunks.py --def $(PLACED_DEF) --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --tcl $(LAYOUT_DIR)/clock_trunks.tcl --table $(LAYOUT_DIR)/clock_trunks.csv
 	@printf '%s\n' $(CTS_CANDIDATES) | xargs -P $(CTS_CANDIDATE_JOBS) -I{} sh -c 'name=$$(echo {} | tr : _); \
 	  TREE_CANDIDATE={} LAYOUT_THREADS=$(CTS_CANDIDATE_THREADS) $(PNR) flow/clock_tree.tcl > $(TREES_DIR)/$$name.log 2>&1 \
 	  || { tail -n 20 $(TREES_DIR)/$$name.log; echo "candidate tree {} failed"; exit 1; }'
