@@ -132,7 +132,10 @@ export CTS_MAX_SKEW := 0.2
 # within the slew and skew limits. Trees built to 0.16 and 0.215 ns reached 0.11 and 0.156 ns at the
 # typical corner after routing (r12, r13), against the sign-off's 0.15 ns; the open timer's estimate of
 # the tree of r13 was 0.144 ns there, so a candidate must stay under 0.135 ns.
-export CTS_CANDIDATES := 40:200:0.20 48:200:0.20 56:200:0.20 32:150:0.20
+# the builder's trees spread by 0.3 to 0.6 ns at ss over candidates that differ by a few sinks or
+# microns of leaf span (run r23), so eight are built
+export CTS_CANDIDATES := 24:150:0.20 32:200:0.20 40:200:0.20 64:300:0.20 32:150:0.20 28:175:0.20 36:225:0.20 \
+  48:200:0.20
 export CTS_CANDIDATE_THREADS := 3
 export CTS_CANDIDATE_JOBS := 4
 export CTS_AIMS := clk_sys 3.35 clk_smp 2.85
@@ -141,10 +144,11 @@ export CTS_SKEW_LIMIT := 0.55
 # the clocks whose latest branches get stronger cells after the tree is built, and the most rounds
 export CTS_STRENGTHEN_CLOCKS := clk_smp clk_sys
 export CTS_STRENGTHEN_ROUNDS := 12
-# an inverter is one stage where a buffer is two, so the inverters shorten every level of the trees;
-# with buffers alone clk_smp arrived about 0.6 ns later at the slow corner
-export CTS_BUFFERS := sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16 \
-  sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
+# an inverter is one stage where a buffer is two, so the trees are built of inverters alone; with
+# buffers as well the builder put two-stage cells at most levels, and on the placement of run r23 its
+# trees came 0.2 to 0.5 ns later at ss, with the latest register of clk_smp at 3.01 ns by the sign-off's
+# extraction against 2.84 ns with inverters
+export CTS_BUFFERS := sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
 # clock trunks of inverters, laid out by script from the sinks of each clock mux named here: the mux
 # drives one inverter beside it, which feeds a root at the middle of the sinks and, each through an odd
 # number of repeaters, every clock gate behind which CLOCK_TRUNK_GATE_LOADS registers or more lie; below
