@@ -30,7 +30,11 @@ if {$::env(CLOCK_SPEF) ne ""} {
     if {$name eq "" || [string match "Found *" $name]} {
       continue
     }
+    # an output left open, such as an antenna load cell's, has no net to carry parasitics
     set pin [get_pins -quiet $name]
+    if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+      continue
+    }
     if {$pin ne "" && [get_property $pin clocks] ne "" || [lsearch -exact $clock_ports $name] >= 0} {
       incr bare
     }
