@@ -100,11 +100,18 @@ def main():
         length = len(flops) // chains + (1 if index < len(flops) % chains else 0)
         chain = flops[start:start + length]
         start += length
-        if chain[-1]["first_stage"]:
-            swap = next((k for k in range(len(chain) - 2, -1, -1) if not chain[k]["first_stage"]), None)
+        # no synchronizer's first stage ends a chain or the run of one tree before a lockup latch,
+        # since its output would then reach a cell of another clock
+        for last in range(len(chain) - 1, -1, -1):
+            if not chain[last]["first_stage"]:
+                continue
+            if last < len(chain) - 1 and chain[last + 1]["domain"] == chain[last]["domain"]:
+                continue
+            swap = next((k for k in range(last - 1, -1, -1)
+                         if chain[k]["domain"] == chain[last]["domain"] and not chain[k]["first_stage"]), None)
             if swap is None:
-                sys.exit(f"scan_chains: chain {index} holds only synchronizer first stages")
-            chain[swap], chain[-1] = chain[-1], chain[swap]
+                sys.exit(f"scan_chains: chain {index} has a run of synchronizer first stages alone")
+            chain[swap], chain[last] = chain[last], chain[swap]
         order.append(chain)
 
     # scan_en: a tree of buffers by place over every scan enable
