@@ -95,11 +95,43 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     }
   }
   set eco_nets [lsort -unique $eco_nets]
-  if {[llength $eco_nets] > 0} {
+
+  # the reset trees are kept as built: a net of theirs gets its driver made the strongest of its kind,
+  # and what still lies over the margin a buffer below, where the repair strung chains of buffers on
+  # their leaves and recovery failed by 0.28 ns at ss (run r24, first clone)
+  set kept_nets {}
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+      lappend kept_nets [$net getName]
+    }
+  }
+  set kept_nets [lsort $kept_nets]
+  set kept_drivers 0
+  set repaired_nets {}
+  foreach net_name $eco_nets {
+    if {[lsearch -exact -sorted $kept_nets $net_name] < 0} {
+      lappend repaired_nets $net_name
+      continue
+    }
+    set driver [[$block findNet $net_name] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set stronger [strongest_clock_cell [[$inst getMaster] getName]]
+    if {$stronger ne ""} {
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster $stronger]
+      $inst setDoNotTouch 1
+      incr kept_drivers
+    }
+  }
+  if {[llength $repaired_nets] > 0} {
     set_dont_touch [get_nets *]
-    unset_dont_touch [get_nets $eco_nets]
+    unset_dont_touch [get_nets $repaired_nets]
     repair_slew_and_load $::env(ECO_SLEW_MARGIN) $::env(CAP_MARGIN)
     unset_dont_touch [get_nets *]
+    set_dont_touch [get_nets $kept_nets]
   }
 
   # a register clock pin whose slew on the extracted routes lies over ECO_CLOCK_SLEW at the slow corner
@@ -123,8 +155,10 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     }
   }
 
-  # a load pin that the repair left within the margin gets a buffer halfway from its driver
+  # a load pin that the repair left within the margin gets a buffer halfway from its driver; on a kept
+  # net one buffer takes all such pins, halfway from the driver to their middle
   set halfway 0
+  set kept_loads [dict create]
   foreach pin_name [slew_violators $margin_limit] {
     set split [string last / $pin_name]
     set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
@@ -135,12 +169,40 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     if {$load eq "NULL" || [$load isOutputSignal] || [set driver [[$load getNet] getFirstOutput]] eq "NULL"} {
       continue
     }
+    if {[[$load getNet] isDoNotTouch]} {
+      dict lappend kept_loads [[$load getNet] getName] $pin_name
+      continue
+    }
     lassign [$load getAvgXY] found load_x load_y
     lassign [$driver getAvgXY] found driver_x driver_y
     set x [ord::dbu_to_microns [expr {($load_x + $driver_x) / 2}]]
     set y [ord::dbu_to_microns [expr {($load_y + $driver_y) / 2}]]
     insert_buffer -buffer_cell $::env(ECO_BUFFER_CELL) -load_pins [list $pin_name] -location [list $x $y] \
       -buffer_name ${eco_name}_slew_$slew_index -net_name ${eco_name}_slew_net_$slew_index
+    incr slew_index
+    incr halfway
+  }
+  dict for {net_name pin_names} $kept_loads {
+    set net [$block findNet $net_name]
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    set sum_x 0
+    set sum_y 0
+    foreach pin_name $pin_names {
+      set split [string last / $pin_name]
+      set load [[$block findInst [string range $pin_name 0 [expr {$split - 1}]]] findITerm [string range $pin_name [expr {$split + 1}] end]]
+      lassign [$load getAvgXY] found load_x load_y
+      set sum_x [expr {$sum_x + $load_x}]
+      set sum_y [expr {$sum_y + $load_y}]
+    }
+    set count [llength $pin_names]
+    set x [ord::dbu_to_microns [expr {($sum_x / $count + $driver_x) / 2}]]
+    set y [ord::dbu_to_microns [expr {($sum_y / $count + $driver_y) / 2}]]
+    $net setDoNotTouch 0
+    insert_buffer -buffer_cell $::env(ECO_KEPT_BUFFER_CELL) -load_pins $pin_names -location [list $x $y] \
+      -buffer_name ${eco_name}_slew_$slew_index -net_name ${eco_name}_slew_net_$slew_index
+    $net setDoNotTouch 1
+    [$block findNet ${eco_name}_slew_net_$slew_index] setDoNotTouch 1
+    [$block findInst ${eco_name}_slew_$slew_index] setDoNotTouch 1
     incr slew_index
     incr halfway
   }
@@ -209,8 +271,8 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     release_unlisted_contacts $blockages
   }
   set violations [expr {$violations + $round_violations}]
-  puts $summary "round $round: diodes added $diodes, nets repaired for slew [llength $eco_nets],\
-    clock drivers made stronger $clock_drivers, buffers halfway $halfway, cells new, resized or moved $changed, nets routed again [dict size $touched],\
+  puts $summary "round $round: diodes added $diodes, nets repaired for slew [llength $repaired_nets],\
+    kept nets' drivers made stronger $kept_drivers, clock drivers made stronger $clock_drivers, buffers halfway $halfway, cells new, resized or moved $changed, nets routed again [dict size $touched],\
     router violations $round_violations"
   if {$changed == 0} {
     break
