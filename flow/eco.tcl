@@ -201,8 +201,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     insert_buffer -buffer_cell $::env(ECO_KEPT_BUFFER_CELL) -load_pins $pin_names -location [list $x $y] \
       -buffer_name ${eco_name}_slew_$slew_index -net_name ${eco_name}_slew_net_$slew_index
     $net setDoNotTouch 1
-    [$block findNet ${eco_name}_slew_net_$slew_index] setDoNotTouch 1
-    [$block findInst ${eco_name}_slew_$slew_index] setDoNotTouch 1
+    set new_net [$load getNet]
+    $new_net setDoNotTouch 1
+    [[$new_net getFirstOutput] getInst] setDoNotTouch 1
     incr slew_index
     incr halfway
   }
