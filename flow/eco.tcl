@@ -75,6 +75,20 @@ proc slew_violators {limit} {
   return [lsort -unique $violators]
 }
 
+# (x y item) points split across their longer side until no group holds more than limit
+proc split_by_place {points limit} {
+  if {[llength $points] <= $limit} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set points [lsort -integer -index $axis $points]
+  set half [expr {[llength $points] / 2}]
+  return [concat [split_by_place [lrange $points 0 [expr {$half - 1}]] $limit] \
+    [split_by_place [lrange $points $half end] $limit]]
+}
+
 set margin_limit [expr {$::env(MAX_TRANSITION) * (100.0 - $::env(ECO_SLEW_MARGIN)) / 100.0}]
 set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]
 set summary [open $reports/$::env(ECO_OUTPUT).txt w]
@@ -156,7 +170,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
 
   # a load pin that the repair left within the margin gets a buffer halfway from its driver; on a kept
-  # net one buffer takes all such pins, halfway from the driver to their middle
+  # net such pins go to buffers in groups by place, each halfway from the driver to its group
   set halfway 0
   set kept_loads [dict create]
   foreach pin_name [slew_violators $margin_limit] {
@@ -185,27 +199,37 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   dict for {net_name pin_names} $kept_loads {
     set net [$block findNet $net_name]
     lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
-    set sum_x 0
-    set sum_y 0
+    set points {}
     foreach pin_name $pin_names {
       set split [string last / $pin_name]
       set load [[$block findInst [string range $pin_name 0 [expr {$split - 1}]]] findITerm [string range $pin_name [expr {$split + 1}] end]]
       lassign [$load getAvgXY] found load_x load_y
-      set sum_x [expr {$sum_x + $load_x}]
-      set sum_y [expr {$sum_y + $load_y}]
+      lappend points [list $load_x $load_y $pin_name]
     }
-    set count [llength $pin_names]
-    set x [ord::dbu_to_microns [expr {($sum_x / $count + $driver_x) / 2}]]
-    set y [ord::dbu_to_microns [expr {($sum_y / $count + $driver_y) / 2}]]
-    $net setDoNotTouch 0
-    insert_buffer -buffer_cell $::env(ECO_KEPT_BUFFER_CELL) -load_pins $pin_names -location [list $x $y] \
-      -buffer_name ${eco_name}_slew_$slew_index -net_name ${eco_name}_slew_net_$slew_index
-    $net setDoNotTouch 1
-    set new_net [$load getNet]
-    $new_net setDoNotTouch 1
-    [[$new_net getFirstOutput] getInst] setDoNotTouch 1
-    incr slew_index
-    incr halfway
+    foreach group [split_by_place $points $::env(ECO_KEPT_GROUP_PINS)] {
+      set sum_x 0
+      set sum_y 0
+      set group_pins {}
+      foreach point $group {
+        lassign $point load_x load_y pin_name
+        set sum_x [expr {$sum_x + $load_x}]
+        set sum_y [expr {$sum_y + $load_y}]
+        lappend group_pins $pin_name
+      }
+      set count [llength $group]
+      set x [ord::dbu_to_microns [expr {($sum_x / $count + $driver_x) / 2}]]
+      set y [ord::dbu_to_microns [expr {($sum_y / $count + $driver_y) / 2}]]
+      $net setDoNotTouch 0
+      insert_buffer -buffer_cell $::env(ECO_KEPT_BUFFER_CELL) -load_pins $group_pins -location [list $x $y] \
+        -buffer_name ${eco_name}_slew_$slew_index -net_name ${eco_name}_slew_net_$slew_index
+      $net setDoNotTouch 1
+      set split [string last / $pin_name]
+      set new_net [[[$block findInst [string range $pin_name 0 [expr {$split - 1}]]] findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+      $new_net setDoNotTouch 1
+      [[$new_net getFirstOutput] getInst] setDoNotTouch 1
+      incr slew_index
+      incr halfway
+    }
   }
 
   # a diode beside each pin over its antenna ratio, legalized outside the macro's keep-out

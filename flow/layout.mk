@@ -197,8 +197,10 @@ export ECO_ROUTE_CALLS := 3
 # the constraints' design-wide limit, in ns
 export MAX_TRANSITION := 0.75
 export ECO_BUFFER_CELL := sky130_fd_sc_hd__buf_4
-# the buffer that takes the far pins of a reset tree's net over the slew margin
+# the buffers that take the pins of a reset tree's net still over the slew margin, in groups of at most
+# ECO_KEPT_GROUP_PINS by place, each halfway from the driver to its group
 export ECO_KEPT_BUFFER_CELL := sky130_fd_sc_hd__buf_16
+export ECO_KEPT_GROUP_PINS := 6
 # register clock slew at the slow corner, in ns, over which the ECO makes the pin's driver stronger
 export ECO_CLOCK_SLEW := 0.22
 
@@ -341,7 +343,7 @@ $(LAYOUT_DIR)/antenna_pins.txt: $(LAYOUT_DIR)/8_detailed_route.odb flow/antenna_
 	  || { tail -20 $(LAYOUT_DIR)/antenna_check.log; exit 1; }
 
 ECO_SETTINGS = $(SCENE_SETTINGS) $(DETAILED_ROUTE_SETTINGS) MODE_PORTS INCREMENTAL_ROUTE_ITERATIONS DIODE_CELL \
-  ECO_EXTRACTION_RULES ECO_CUT_LEF ECO_SLEW_MARGIN ECO_ROUNDS ECO_ROUTE_CALLS MAX_WIRE_LENGTH MAX_TRANSITION ECO_BUFFER_CELL ECO_KEPT_BUFFER_CELL ECO_CLOCK_SLEW CAP_MARGIN
+  ECO_EXTRACTION_RULES ECO_CUT_LEF ECO_SLEW_MARGIN ECO_ROUNDS ECO_ROUTE_CALLS MAX_WIRE_LENGTH MAX_TRANSITION ECO_BUFFER_CELL ECO_KEPT_BUFFER_CELL ECO_KEPT_GROUP_PINS ECO_CLOCK_SLEW CAP_MARGIN
 ECO_INPUTS = $(SCENE_VIEWS) $(ECO_EXTRACTION_RULES) $(ECO_CUT_LEF) flow/setup.tcl flow/scenes.tcl flow/pin_contacts.tcl \
   flow/eco.tcl
 
