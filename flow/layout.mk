@@ -189,8 +189,10 @@ export EXTRACTION_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 export ECO_EXTRACTION_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export ECO_CUT_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__max.tlef
 export ECO_SLEW_MARGIN := 10
-# each round extracts the routes again and repairs what the last reroute left near the slew limit
-export ECO_ROUNDS := 3
+# each round extracts the routes again and repairs what the last reroute left near the slew limit; the
+# rounds stop early once nothing changes, and on run r24's layout a third round still left two pins over
+# the limit
+export ECO_ROUNDS := 6
 # detailed route calls in each round at most; a call that leaves violations may close them in the next
 # (run r20, trial v: 2 violations after one call)
 export ECO_ROUTE_CALLS := 3
