@@ -255,6 +255,10 @@ The floorplan of release 2.0 (the Floorplan section of the specification) was re
 requirements by a reviewer who had no part in deriving it, with trial m of run r20 as its layout.
 The reviewer worked the area and pin counts, the channel widths, the pass-through, the IR drop and
 the clock insertion through the outline. The rows give what the review found and where it went.
+The floorplan changed again in run r23 (rows beside the outer banks, the core sized for the routed
+cell area, reset trees kept from the repairs, trees of inverters alone), and a second reviewer with
+no part in that change read the section against the requirements, with trial e of run r23 as its
+layout (rows F12 to F18).
 
 .. list-table::
    :header-rows: 1
@@ -276,10 +280,9 @@ the clock insertion through the outline. The rows give what the review found and
        floorplan check, which clips the keep-outs at the core edge; on that basis the recovered
        area is worth 3.4 rows, not less than one, and trial m lay at 45.6 % before its ECO.
      - serious
-     - The section quotes the check's figure. The outlines sized nearer 45 % (m, n, o) lost the
-       trees, the setup or the route, and release 2.0 keeps trial i's outline at 46.6 %, which is
-       listed as open.
-     - the own utilization check of run r21; runs/r20
+     - The section quotes the check's figure, and since run r23 the core is sized by the check's
+       own measure of the free core for the last layout's routed cell area.
+     - the own utilization check of runs r21 and r24
    * - F3
      - Every edge holds its pins: 122 north at 2.30 um, 27 south, 73 west and 73 east at 2.04 um
        inside the middle band, each pass-through bit straight across.
@@ -297,10 +300,9 @@ the clock insertion through the outline. The rows give what the review found and
      - With the outer banks flush with their keep-outs, their read ports face the die edges with
        no rows beside them, so each ``dout1`` wire runs 150 to 540 um before the first cell.
      - serious
-     - Not fixed. The sign-off of run r21 fails the load of these 64 pins (up to 256 fF against
-       27.56 fF). Every outline with rows beside the outer banks (trials n and p to u) overflowed
-       the global route.
-     - the sign-off's electrical check of run r21; ``signoff/pending``
+     - Fixed in run r23: 20 um of rows beside the outer banks, with 40 um at the south edges and
+       100 um between the lookups, where the outlines of run r20 with such rows had overflowed.
+     - the sign-off's electrical check of runs r21 (64 pins up to 256 fF) and r24 (none)
    * - F6
      - The channel widths hold on average but not at the mouths, such as that of the channel
        between banks 2 and 3 into the middle band, where trial m had 96 crowded gcells.
@@ -333,13 +335,59 @@ the clock insertion through the outline. The rows give what the review found and
      - In trial m, clk_smp arrived 3.514 ns late at ss against 3.0 ns, and no tree candidate met
        its limits.
      - serious
-     - Release 2.0 keeps trial i's outline, whose tree meets its limits.
-     - the own clock report of run r21
+     - The tree choice of m counted each SRAM's other clock pin (run r23). Since run r23 the trees
+       are of inverters alone, chosen from eight candidates.
+     - the own clock report of runs r21 and r24
    * - F11
      - In trial m, clk_sys skew with the SRAM clock pins was 0.606 ns at ss against 0.6 ns.
      - minor
      - As F10.
-     - the own clock report of run r21
+     - the own clock report of runs r21 and r24
+   * - F12
+     - The tree choice lets a candidate through at 0.55 ns of skew and aims at 3.35 and 2.85 ns on
+       placement estimates, which missed the extraction by up to 0.19 ns (run r21), so a chosen tree
+       can end over the 0.6 ns skew and the 3.0 ns clk_smp limits.
+     - serious
+     - The choice stands. The chosen tree is measured on the sign-off's extraction before release:
+       clk_smp 2.842 ns, skew 0.263 ns, clk_sys 3.027 ns and 0.545 ns (run r23, trial e).
+     - the own clock report of run r24
+   * - F13
+     - With inverters alone, a clk_smp branch of the budget (mux, three trunk stages, gate) gives the
+       clock gate an inverted clock.
+     - none
+     - The tree builder keeps an even count of inversions at every sink: on trial e each of the 86
+       clock gates and 7,697 registers sees an even count from its mux.
+     - the sign-off's equivalence, which compares each register's clock edge, and its gating
+       checks in run r24
+   * - F14
+     - The turned banks put five ``addr1`` bits and ``csb1`` of every bank (24 pins) on the north
+       face, inside the keep-out at the core's top, 31 to 107 um from the nearest rows.
+     - minor
+     - Not changed: these are inputs, driven from the channels' tops, and a row strip above the
+       banks would take the die over 3.175 mm2.
+     - the sign-off's electrical and slack checks of run r24
+   * - F15
+     - The clk_smp pin and its mux stand 278 um west of the centre of the domain's SRAM clock pins.
+     - minor
+     - Not changed: the pin order and sides are kept from release 1.1, and the tree meets its limit.
+     - the own clock report of run r24
+   * - F16
+     - The band heights of the floorplan report (190 and 98 um) are taken before the macros' tops
+       are put on their grid; the placed macros leave 186 and 102 um.
+     - minor
+     - The section gives the placed heights and the rule as applied.
+     - the floorplan of run r24
+   * - F17
+     - The lookups' write ports, not their read ports, face the 100 um channel between them.
+     - minor
+     - The section is corrected.
+     - the floorplan of run r24
+   * - F18
+     - The power grid section gives no share of the 3 % drop to the block.
+     - minor
+     - The section leaves the rest of the 3 % to the top and points to the block's drop in the
+       integration notes.
+     - the sign-off's ir check of run r24
 
 Mutants that survive
 --------------------

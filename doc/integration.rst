@@ -9,8 +9,8 @@ both modes and the pass-through pin order. ``make handoff`` writes them to
 Release 2.0
 -----------
 
-Release 2.0 carries the duplicate filter's fix of release 1.2 in its RTL and has a new layout. For
-the top level the changes against release 1.1 are these:
+Release 2.0 carries the duplicate filter's fix of release 1.2 in its RTL and has a new layout (run
+r24). For the top level the changes against release 1.1 are these:
 
 .. list-table::
    :header-rows: 1
@@ -20,28 +20,29 @@ the top level the changes against release 1.1 are these:
      - release 2.0
    * - die
      - 2192.36 x 1447.04 um (3.172 mm2)
-     - 2192.36 x 1422.56 um (3.119 mm2), the same width
+     - 2192.36 x 1444.32 um (3.166 mm2), the same width
    * - pin sides, layers and order
      - as listed below
      - unchanged (``pin_order.csv`` of both releases is the same)
    * - pass-through pins, west and east
      - 584.46 to 731.34 um at 2.04 um
-     - 565.42 to 712.30 um at 2.04 um, every pin 19.04 um lower
+     - 577.66 to 724.54 um at 2.04 um, every pin 6.80 um lower
    * - north pins (AHB, ring, interrupt, clocks and resets)
      - 981.41 to 1211.41 um at 1.84 um
-     - 952.43 to 1239.93 um at 2.30 um, each pin moved by up to 29 um along the edge
+     - unchanged
    * - south pins (FlexRay, clk_smp, scan)
-     - unchanged
-     - unchanged
+     - 307.51 to 1884.85 um
+     - 287.27 to 1905.09 um: the FlexRay pins 20.24 um towards the die's ends, ``clk_smp``
+       20.24 um west, the scan pins, ``clk_scan`` and ``rst_smp_n`` unchanged
    * - antenna figures of the abstract
      - largest gate-referred area ratio 592 (``ahb_hwdata[3]``), 28 pins over 100
-     - largest 739 (``ahb_hwdata[7]``), 30 pins over 100; the figures of 268 pins differ
+     - largest 658 (``ahb_haddr[14]``), 57 pins over 100; the figures of 270 pins differ
    * - supply pins
      - met5, at both ends of every met5 strap
      - the same, on the shorter die
    * - power and static drop
      - 69.95 mW, 0.153 % static drop (run r16)
-     - 70.78 mW, 0.153 % static drop (run r21, estimates)
+     - 70.64 mW, 0.155 % static drop (run r24, estimates)
 
 A top built on release 1.1 must take the new abstract, move the block's neighbours to the new pin
 heights and read the antenna figures and input loads from the new views. As software sees it,
@@ -81,10 +82,10 @@ The functional clocks enter at their pins (``clk_sys`` and ``clk_ring`` north, `
 south, under lookup 0) into clock muxes placed at those pins. The neighbours' trees must be matched
 to the block's insertion delay, so that the pass-through and AHB budgets hold at the top. The table
 gives the arrival at the block's registers and SRAM clock pins, from the clock port, as late
-arrivals with the SDC's 5 % derate on the sign-off's extracted parasitics of run r21
+arrivals with the SDC's 5 % derate on the sign-off's extracted parasitics of run r24
 (``make check-clocks``). Figures that include the SRAM clock pins rest on the SRAMs' typical-only
-views and are estimates. clk_smp's last arrival at ss is over its 3.0 ns target, which is listed as
-open.
+views and are estimates. The earliest clk_sys pin at ss is a scan lockup latch (2.563 ns); the
+earliest register or SRAM clock pin arrives at 2.606 ns.
 
 .. list-table:: Insertion delay in ns (first, mean, last arrival)
    :header-rows: 1
@@ -94,27 +95,26 @@ open.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - clk_sys
-     - 2.606, 2.833, 3.127
-     - 1.423, 1.541, 1.703
-     - 0.939, 1.011, 1.126
+     - 2.563, 2.793, 3.162
+     - 1.447, 1.572, 1.756
+     - 0.979, 1.063, 1.170
    * - clk_smp
-     - 2.939, 3.127, 3.318
-     - 1.653, 1.754, 1.838
-     - 1.077, 1.144, 1.180
+     - 2.575, 2.788, 2.895
+     - 1.491, 1.591, 1.656
+     - 1.012, 1.078, 1.128
    * - clk_ring
-     - 2.464, 2.546, 2.702
-     - 1.319, 1.372, 1.459
-     - 0.866, 0.893, 0.940
+     - 2.113, 2.192, 2.340
+     - 1.163, 1.221, 1.308
+     - 0.784, 0.825, 0.879
 
-Release 2.0 rebuilt the trees on its new placement, so every insertion delay moved against release
-1.1, by up to 0.48 ns at ss (clk_smp, last register), and a top matched to release 1.1 must be
-matched again.
+Release 2.0 rebuilt the trees, of inverters alone, on its new placement, so every insertion delay
+moved against release 1.1, and a top matched to release 1.1 must be matched again.
 
 The port budgets count from the mean arrival at the block's registers, which the Liberty views
 carry. A neighbour whose clock reaches its registers later than that mean takes the time from the
 block's input setup and output hold slack, and one whose clock is earlier from the input hold and
 output setup slack. The table gives the mismatch that each interface tolerates, from the sign-off's
-port-path slacks of run r21 (``scripts/port_mismatch.py``). The fast corner binds: the top's trees
+port-path slacks of run r24 (``scripts/port_mismatch.py``). The fast corner binds: the top's trees
 must match the block's mean arrival to within the ff column.
 
 .. list-table:: Tolerated mismatch of the neighbour's clock in ns (later, earlier)
@@ -125,21 +125,21 @@ must match the block's mean arrival to within the ff column.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - pass-through (clk_sys)
-     - 1.332, 1.288
-     - 0.563, 0.850
-     - 0.252, 0.671
+     - 1.275, 2.005
+     - 0.545, 1.171
+     - 0.240, 0.865
    * - AHB-Lite and interrupts (clk_sys)
-     - 1.727, 0.706
-     - 0.851, 0.371
-     - 0.521, 0.206
+     - 0.565, 1.280
+     - 0.743, 0.673
+     - 0.455, 0.429
    * - configuration ring (clk_ring)
-     - 1.719, 1.043
-     - 0.829, 0.520
-     - 0.509, 0.311
+     - 1.850, 1.217
+     - 0.915, 0.608
+     - 0.561, 0.370
    * - FlexRay transmitters (clk_smp)
-     - 1.919, 3.193
-     - 0.980, 5.001
-     - 0.629, 5.756
+     - 1.727, 3.702
+     - 0.861, 5.305
+     - 0.535, 5.965
 
 Resets and test
 ---------------
@@ -158,10 +158,10 @@ Supplies
 The block's supplies are ``VDD`` and ``VSS``, with pins on met5 at both ends of every met5 strap,
 where the top's grid joins it. The block routes signals on met1 to met4 and blocks all layers over
 its area in the abstract. The static drop inside the block counts against the top's budget, since
-the drops of the two levels add: fed at those pins, the block drops 0.153 % (2.75 mV) of the supply
-at 70.78 mW (sign-off of run r21, an estimate because the SRAM power rests on their typical views),
+the drops of the two levels add: fed at those pins, the block drops 0.155 % (2.80 mV) of the supply
+at 70.64 mW (sign-off of run r24, an estimate because the SRAM power rests on their typical views),
 which leaves the top the rest of the 3 % per rail.
 
 Scan chains enter and leave on the south edge. In shift mode clk_scan reaches the three trees
 through clock delay cells on the early muxes' test inputs, and the mean arrival at the registers
-is 5.727 ns at ss (sign-off of run r21); the tester's timing counts from it.
+is 5.406 ns at ss (sign-off of run r24); the tester's timing counts from it.

@@ -858,14 +858,18 @@ puts the sinks:
 - Each clock mux is placed at its pin and given the strongest mux cell (``flow/repair.tcl``).
 - The tree builder's result moves by tenths of a nanosecond with its leaf clusters and slew aim and
   with small changes of placement, and its own wire estimate put the trees of r13 up to 0.6 ns
-  earlier than the sign-off's extraction did. The tree stage therefore builds a tree for each of a
-  few candidate settings (leaf clusters of 32 to 56 registers within 150 to 200 um, slew aim
-  0.20 ns at the register pins at ss), each in a session of its own.
+  earlier than the sign-off's extraction did. The tree stage therefore builds a tree for each of
+  eight candidate settings (leaf clusters of 24 to 64 registers within 150 to 300 um, slew aim
+  0.20 ns at the register pins at ss), each in a session of its own. The trees are built of clock
+  inverters alone: with buffers in the list the builder put two-stage cells at most levels, and
+  clk_smp's latest register read 3.01 ns at ss by the sign-off's extraction against 2.84 ns with
+  inverters on the same placement (run r23).
 - In each candidate, every cell on the clock path of each domain's latest register is made the
   strongest of its kind, round by round, judged on estimates that time wires by the platform's
   values, and a round that does not bring the latest register earlier is taken back.
 - The open timer then times each candidate on placement estimates with the platform's wire values,
-  which came within 0.13 ns of the sign-off's extraction on r12 to r15, and the layout keeps the
+  which came within 0.13 ns of the sign-off's extraction on r12 to r15 and 0.19 ns on r21, and
+  counts for each clock only the SRAM clock pins that the clock reaches. The layout keeps the
   candidate with the least worst ratio of last arrival to the aims above, among those with a skew
   under 0.55 ns and a register clock slew under 0.135 ns at tt (the sign-off allows 0.15 ns there,
   and the routes add about 0.01 ns).
@@ -917,50 +921,48 @@ their channel. The pass-through crosses the middle band from the west edge to th
      - MY
      - mirror of FIFO A
 
-The core is sized from the cell area that the layout flow reaches. At ``BUFFER_COUNT`` = 128 the
-netlist holds 0.316 mm2 of cells and the scan flops add 0.048 mm2. The outline of release 2.0 was
-sized with a growth of 14 % for the clock trees, the repairs and the hold buffers, and 3.3 % of the
-row area for the taps, which gives 0.429 mm2. The macros with their 10 um keep-outs take 2.089 mm2,
-and at 45 % utilization the cells need 0.953 mm2 of free rows. The south tier sets the width: two
-FIFOs, two lookups and five channels of at least 60 um need 2170.2 um. The core is therefore
-2172.1 x 1400.8 um (3.043 mm2, 1.55:1), and with 10 um die margins, which hold the pins, the ends of
+The core is sized from the cell area of the last routed layout as the utilization check counts it
+(``LAYOUT_CELL_AREA``, 0.4501 mm2 from run r21). ``flow/floorplan.py`` adds rows until that area is
+at most 45 % of the free core, which is the core less each macro and its keep-out, clipped at the
+core edge, as the check measures it. The bank tops move on their 6.9 um grid, so the free core grows
+in steps of about 0.014 mm2, and the first outline at or under 45 % has 1.0114 mm2 (44.5 % for the
+last layout's cells). The south tier sets the width: two FIFOs, two lookups, two 60 um channels,
+100 um between the lookups and 40 um at each edge need 2170.2 um. The core is therefore
+2172.1 x 1422.6 um (3.090 mm2, 1.53:1), and with 10 um die margins, which hold the pins, the ends of
 the supply straps and the routes to the AHB and ring pins over the banks, the die is
-2192.36 x 1422.56 um (3.119 mm2, 1.7 % below release 1.1's 3.172 mm2).
-
-The layout on this outline reaches 0.4501 mm2 of cells (run r21), a growth of 19.6 %, so its
-utilization by the floorplan check is 46.6 %, over the 45 % target by more than half a point. The
-outlines sized from the measured growth were tried in run r20: at 20 % (524 rows, the die of release
-1.1) no clock tree candidate met its skew limit and clk_smp arrived 3.5 ns late at ss, and with
-release 1.1's 60 um channels beside the outer banks (522 rows) the global route overflowed by 810
-tracks at the corner of bank 2. At 18 % (521 rows) setup missed by 2.5 ns after the tree stage and
-the global route overflowed by 6 tracks. The utilization stays open with these figures.
+2192.36 x 1444.32 um (3.166 mm2, against the 3.175 mm2 limit and release 1.1's 3.172 mm2). The
+layout on this outline reaches 0.4568 mm2 of cells, 45.2 % (run r23). The outline of release 2.0's
+first layout, sized from a growth factor on the netlist, came out 1.6 points over (run r20).
 
 The message RAM banks sit against the north core edge, inside their keep-outs, so no rows lie above
-them. The outer banks stand flush with the west and east keep-outs (``MACRO_EDGE_CHANNEL``),
-because the outer edges of the banks carried only 5 and 4 nets in release 1.1 (21 % and 7 % of the
-vertical tracks there). The banks of each pair keep 60 um between them (27 % and 51 % of their
-vertical tracks used in release 1.1), and the centre column between banks 1 and 2, which carried
-680 nets at 73 % in a width of 266 um, takes the rest, 365 um. The outer banks' read ports (port 1,
-on a long edge of the turned master) then face the die edges, so their data wires run 150 to
-540 um along the bank before the first cell, and the sign-off of run r21 finds 64 of these pins over
-their load limit (up to 256 fF against 27.56 fF). That is open. Of nine outlines with rows beside
-the outer banks (run r20), only one routed, with 20 um of rows there, 40 um at the south edges and
-100 um between the lookups (``LOOKUP_CHANNEL``), and it missed recovery on the reset tree of
-``rst_sys_n``. The south tier keeps channels of 60 um at both edges,
-because FIFO A's write port faces the west edge, where 69 nets ran at 35 %. The figures come from
-``scripts/channel_demand.py`` on the routed layout of run r16, which counts routed wire against the
-tracks of each channel. Of the height left over after the two tiers, 80 % goes to the band between
-them (173 um), where the handler, the status vectors and the pass-through lie and which used 44 % of
-its horizontal tracks in release 1.1, and the rest to the band along the south edge (95 um), which
-used 26 %. Each macro's top edge lies 0.8 um above a multiple of 6.9 um, which keeps the router's
-access to the SRAM pins clean. Each load of a tie cell gets its own tie beside it.
+them. The outer banks' read ports (port 1, on a long edge of the turned master) face the die edges,
+so 20 um of rows stand between each outer bank's keep-out and the core edge (``MACRO_EDGE_CHANNEL``).
+The first cell on each of the 32 read data wires of a bank then lies within about 30 um of its pin.
+With the banks flush against their keep-outs the wires ran 150 to 540 um, and 64 pins were over
+their 27.56 fF load limit (up to 256 fF, run r21). The banks of each pair keep 60 um between them
+(27 % and 51 % of their vertical tracks used in release 1.1, by ``scripts/channel_demand.py`` on the
+routed layout of run r16), and the centre column between banks 1 and 2 takes the rest, 325 um. In
+the south tier the edges keep 40 um, since FIFO A's write port faces the west edge. The channel
+between the two lookups, which their write ports (port 0, clk_sys) face and through which the
+clk_smp tree rises into the middle band, and where the outlines with rows beside the banks
+overflowed the global route (run r20), is 100 um wide. The lookups' read ports face the 60 um
+channels beside the FIFOs and the south band. Each of the two bands gets a 60 um channel, and of the height left
+over after the tiers 80 % goes to the band between them and the rest to the band along the south
+edge, before the macros' tops are put on their grid. The placed macros leave 186 um for the middle band, where the handler, the status
+vectors and the pass-through lie and which used 44 % of its horizontal tracks in release 1.1, and
+102 um for the south band, which used 26 %. Each macro's top edge lies 0.8 um above a multiple of 6.9 um, which keeps the router's access
+to the SRAM pins clean. Each load of a tie cell gets its own tie beside it.
 
 The three reset nets that clear 64 registers or more (``rst_sys_n`` with 1,317 registers, the
 synchronized clk_smp reset with 1,483 and ``rst_ring_n`` with 220) reach their registers through
 buffer trees that the stitch step builds by location after global placement
-(``flow/reset_trees.py``). Each leaf buffer (buf_4) drives at most 32 reset pins, and each trunk
-buffer (buf_8) at most 8 buffers. The repairs size these trees but do not rebuild them. Recovery and
-removal are timed at every corner in both modes like any other check.
+(``flow/reset_trees.py``). Each leaf buffer (buf_8) drives at most 24 reset pins and each trunk
+buffer (buf_16) at most four buffers. Every wire longer than 300 um, from the net's driver down, gets
+a repeater (buf_16), which keeps each net well under the slew limit at ss. The repairs leave these
+cells and nets alone. When they could change them, they made the trunk cells the smallest of their
+kind and strung up to 30 buffers along the wires, and recovery into the buffer status failed by up
+to 2.7 ns at ss after the tree stage (runs r20 and r23). Recovery and removal are timed at every
+corner in both modes like any other check.
 
 The repairs follow the limits of the constraints and the kit, and nothing else:
 
@@ -999,13 +1001,13 @@ capacitance. With the platform's own values the placement read slew a fifth to t
 the global routes of the same cells, so the repairs that followed the global route added 19,700 um2
 of buffers (run r20).
 
-The clock muxes are placed within 30 um of their clock pins: clk_sys and clk_ring at the north
-edge, clk_smp at the south edge under lookup 0, near the centre of its sinks. Each mux drives the
-root of its tree, so the layout gives it the strongest mux cell (mux2_8), about 0.16 ns faster at
-ss than the wrapper's mux2_2. The trees are built from buffers and clock inverters with a skew
-bound of 0.2 ns, because the routes add about 0.3 ns of skew against the 0.6 ns limit, and to the
-budget of the Clock tree budget section. The deepest clk_smp branches run through the clock gate of
-a codec, whose registers lie along the south band under the codec's FIFO and lookup.
+The clock muxes are placed within 30 um of their clock pins: clk_sys and clk_ring at the north edge,
+clk_smp at the south edge under lookup 0, 278 um west of the middle of its SRAM clock pins. Each mux drives the root of
+its tree, so the layout gives it the strongest mux cell (mux2_8), about 0.16 ns faster at ss than
+the wrapper's mux2_2. The trees are built from clock inverters alone (clkinv_8 and clkinv_16) with a
+skew bound of 0.2 ns, because the routes add about 0.3 ns of skew against the 0.6 ns limit, and to
+the budget of the Clock tree budget section. The deepest clk_smp branches run through the clock gate
+of a codec, whose registers lie along the south band under the codec's FIFO and lookup.
 
 clk_scan is routed from its south pin to all three muxes and reaches the north ones about 1.5 ns
 after the clk_smp mux at ss. In shift mode every port register must lie within 1.2 ns of the mean
@@ -1050,7 +1052,9 @@ ends of every met5 strap.
 The IR-drop limit is 3 % per rail. Each macro is taken at 5 mW. The SRAM Liberty already charges
 each clock pin about 2 mW at 75 to 80 MHz (13.8 pJ per edge), so the sign-off configuration adds to
 each macro only what brings it to 5 mW, from the workload run's own figure for that macro. Because
-the macro power rests on the SRAMs' typical-only views, the drop figures are estimates.
+the macro power rests on the SRAMs' typical-only views, the drop figures are estimates. The limit is
+shared with the top, whose grid feeds the straps' ends: the block's own drop is published in the
+integration notes (0.15 % in runs r21 and r24), and the rest of the 3 % is the top's.
 
 RTL freeze
 ----------
@@ -1065,5 +1069,5 @@ The standard-cell area measured on the routed database of run r05, taps and all 
 was 0.4544 mm2. At 45 % utilization the cells need 1.0098 mm2 of free core; with the macros and
 their keep-outs (2.0885 mm2) the core is 3.098 mm2, and with the core margins the die is at most
 3.175 mm2 (2176.0 x 1459.0 um at 3:2). That limit stands. The layout is sized under it from the
-growth of 14 % (see Floorplan); since the south tier fixes the width at 2172.1 um, the core is lower
-than 3:2 and the die is 3.119 mm2.
+last layout's routed cell area (see Floorplan); since the south tier fixes the width at 2172.1 um,
+the core is lower than 3:2 and the die is 3.166 mm2.
