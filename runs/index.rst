@@ -198,3 +198,21 @@ commands and what followed from it.
      - 0
      - clean
      - 0.450
+   * - `r23 <r23-closure.rst>`_
+     - trials on 0f32b5b, flow of 56545e2
+     - placement to final, trials a, b, c and e; sign-off's timing and electrical parts
+     - +0.283 (trial e)
+     - 0.00
+     - +0.101 (trial e, ff)
+     - 0 on every trial
+     - clean
+     - 0.457 (trial e)
+   * - `r24 <r24-release-signoff.rst>`_
+     - clean clones of cd61170, 818186a and efdf14d
+     - clean checkout to GDS, whole sign-off with ``--record`` (PASS at efdf14d), release 2.0
+     - +0.233 (recovery +1.071)
+     - 0.00
+     - +0.087 (ff)
+     - 0
+     - clean
+     - 0.456
