@@ -10,28 +10,30 @@ at 80 MHz at ss, 1.60 V, 100 C, in a functional and a scan-shift mode.
 ![routed layout of release 2.0](doc/images/frcc_routed.png)
 
 Release 2.0 carries the duplicate filter's fix of release 1.2 in its RTL, and a layout flow whose
-repairs take only what the constraints' limits and the failing paths need (runs r19 and r20). It
-is **not signed off**: its sign-off leaves the load of 64 SRAM read data pins open, clk_smp
-arrives late at ss, and its utilization is over the target (all three in `signoff/pending`).
+repairs take only what the constraints' limits and the failing paths need (runs r19 and r20), with
+rows beside the outer banks' read ports, reset trees kept from the repairs and clock trees of
+inverters alone (run r23). It is **signed off**: `make signoff` from a clean clone of commit efdf14d
+gives SIGNOFF PASS frcc, every own check and the long bench runs pass, and `signoff/pending` is
+empty (run r24).
 
-Release 2.0, sign-off and own checks of run r21 (a clean clone of commit cb05e8c):
+Release 2.0, sign-off and own checks of run r24 (a clean clone of commit efdf14d):
 
-| target | limit | measured (r21) | by |
+| target | limit | measured (r24) | by |
 |---|---|---|---|
-| setup slack, func, ss / tt / ff | >= 0 | +0.340 / +2.756 / +3.736 ns (recovery at ss +0.285 ns) | sign-off |
-| setup slack, shift, ss / tt / ff | >= 0 | +7.677 / +15.210 / +16.582 ns | sign-off |
-| hold slack, func, ss / tt / ff | >= 0 | +0.502 / +0.200 / +0.111 ns | sign-off |
-| hold slack, shift, ss / tt / ff | >= 0 | +0.370 / +0.200 / +0.111 ns | sign-off |
-| hold buffers | < 8 % of standard-cell area | 1.24 % (850 cells, 5,562 um2) | own script |
-| insertion delay at ss, last register | <= 3.5 ns clk_sys, 3.0 ns clk_smp | clk_sys 3.127 ns; clk_smp **3.318 ns** (fails) | own script |
-| skew per domain with SRAM clock pins, ss | <= 0.6 ns | 0.521 clk_sys, 0.379 clk_smp, 0.239 clk_ring (estimate) | own script |
-| register clock slew, tt | <= 150 ps | 114.3 ps | sign-off |
-| port registers around their mean | 0.5 ns clk_sys and clk_smp, 1.2 ns clk_ring and clk_scan | 0.184 ns clk_sys, 0.032 ns clk_smp, 0.393 ns clk_scan at ss | sign-off |
-| slew and load | Liberty and 0.75 ns | **fails**: 64 read data pins of banks 0 and 3 at up to 256 fF against 27.56 fF | sign-off |
-| die | <= 3.175 mm2 | 2192.36 x 1422.56 um, 3.119 mm2 (release 1.1: 3.172 mm2) | sign-off |
-| utilization | 45 % within half a point | **46.6 %** (0.4501 mm2 of cells) | own script |
-| standard-cell area by class | | repair buffers 44,000 um2 (release 1.1: 52,818), runs/r21 | own script |
-| static IR drop per rail | <= 3 % | 0.153 % (2.75 mV) at 70.78 mW (estimate) | sign-off |
+| setup slack, func, ss / tt / ff | >= 0 | +0.233 / +2.839 / +4.041 ns (recovery at ss +1.071 ns) | sign-off |
+| setup slack, shift, ss / tt / ff | >= 0 | +9.369 / +15.828 / +16.897 ns | sign-off |
+| hold slack, func, ss / tt / ff | >= 0 | +0.425 / +0.204 / +0.087 ns | sign-off |
+| hold slack, shift, ss / tt / ff | >= 0 | +0.425 / +0.204 / +0.087 ns | sign-off |
+| hold buffers | < 8 % of standard-cell area | 1.79 % (1,323 cells, 8,159 um2) | own script |
+| insertion delay at ss, last register | <= 3.5 ns clk_sys, 3.0 ns clk_smp | clk_sys 3.162 ns, clk_smp 2.895 ns (estimate) | own script |
+| skew per domain with SRAM clock pins, ss | <= 0.6 ns | 0.600 clk_sys (0.556 without the scan lockup latch that arrives first), 0.320 clk_smp, 0.227 clk_ring (estimate) | own script |
+| register clock slew, tt | <= 150 ps | 112.1 ps | sign-off |
+| port registers around their mean | 0.5 ns clk_sys and clk_smp, 1.2 ns clk_ring and clk_scan | 0.117 ns clk_sys, 0.085 ns clk_smp, 0.402 ns clk_scan at ss | sign-off |
+| slew and load | Liberty and 0.75 ns | every pin within; the FIFO read data pins reach 21.2 fF of 27.56 fF | sign-off |
+| die | <= 3.175 mm2 | 2192.36 x 1444.32 um, 3.166 mm2 (release 1.1: 3.172 mm2) | sign-off |
+| utilization | 45 % within half a point | 45.1 % (0.4561 mm2 of cells) | own script |
+| standard-cell area by class | | repair buffers 41,381 um2 (release 1.1: 52,818), runs/r24 | own script |
+| static IR drop per rail | <= 3 % | 0.155 % (2.80 mV) at 70.64 mW (estimate) | sign-off |
 | DRC and LVS | clean | DRC clean, LVS clean (SRAMs as black boxes) | sign-off |
 | handler and channel cycles per word | <= 2.0, <= 320 | 1.423, 254.7 | testbench workload |
 | mutants caught, coverage | 85 % of 30 and 70 % of 20; 90 % lines and branches | 27 of 30 and 18 of 20; 97.13 % lines, 95.93 % branches | sign-off |
@@ -42,33 +44,27 @@ at their pins, macro power and the IR drop) are estimates.
 
 ## What is closed and what is open
 
-Closed by the sign-off of run r21: the testbench with the `duplicates` run, gate-level simulation,
+Closed by the sign-off of run r24: the testbench with the `duplicates` run, gate-level simulation,
 coverage and mutants; equivalence, the RTL comparison, structure and crossings; setup, hold,
-recovery, removal and pulse width in both modes at every corner; the clocks; placement, routing,
-antennas, the supply grid, power and IR drop; DRC and LVS; the throughput goals and the die limit.
-Closed by the own checks of the same run: scan shift through all eight chains, four-state
-reset, hold-buffer area, hold by endpoint class in both modes at every corner, and the clock
-report but for clk_smp at ss. The alias runs at 2048 and 4096 cycles pass in `make long-runs`, and the
-host write case fails on its bad copy as it must.
+recovery, removal and pulse width in both modes at every corner; the clocks; slew, load and fanout;
+placement, routing, antennas, the supply grid, power and IR drop; DRC and LVS; the throughput goals
+and the die limit. Closed by the own checks of the same run: scan shift through all eight chains,
+four-state reset, the clock report (insertion and skew of every clock at every corner), hold-buffer
+area, hold by endpoint class in both modes at every corner, and utilization. The alias runs at 2048
+and 4096 cycles pass in `make long-runs`, and the host write case fails on its bad copy as it must.
+`signoff/pending` is empty.
 
-Open, in `signoff/pending`:
+Known weaknesses that stand:
 
-- The load of the read data pins of message RAM banks 0 and 3 (the sign-off's electrical check,
-  up to 256 fF against 27.56 fF). The outer banks stand flush with their keep-outs, so their read
-  ports face the die edges with no rows beside them. Of nine outlines with rows there, eight
-  overflowed the global route, and the ninth (trial v of runs/r20) missed recovery on the reset
-  tree of `rst_sys_n` and did not close its ECO route.
-- clk_smp's last register at ss arrives at 3.318 ns against 3.0 ns (own clock report).
-- Utilization 46.6 % against 45 % within half a point. The outlines sized from the measured growth
-  lost the clock trees, the setup or the route (runs/r20).
-
-The sign-off's recorded figures (`runs/signoff.csv`) were taken again from this layout with
-`--record` (run r21). `make signoff` from a clean clone of commit 8bfcb25 then rebuilt the same
-final DEF and gave SIGNOFF OPEN frcc: 28 passed, open: electrical, with the two own checks above
-failing and every other part passing (3,627 s). `signoff run signoff/frcc.toml --release` was not
-run, since the sign-off does not pass. The review of the new floorplan (the review table's release 2.0 section) found the first open
-item among its eleven rows. Known weaknesses that stand: the placement of the pass-through's two
-stages is left to the placer, and five mutants survive, argued equivalent in the review table.
+- clk_sys's skew at ss is at its limit (0.600 ns), set by a scan lockup latch whose clock arrives
+  first; clk_smp's insertion at ss keeps 0.105 ns under its limit. The trees are the best of eight
+  candidates of the tree builder, and no trial on an outline a few rows taller or shorter was run to
+  show that they hold (runs/r23 and r24). Trunks of inverters laid out by script came no earlier than
+  the builder's own trees (runs/r23, trial c).
+- 24 port 1 address and select pins of the banks face the north core edge, 31 to 107 um from the
+  nearest rows (review finding F14); they meet their timing and load limits.
+- The placement of the pass-through's two stages is left to the placer, and five mutants survive,
+  argued equivalent in the review table.
 
 ## Releases
 
@@ -79,14 +75,14 @@ The landed repository carries no tags; each release is named by its commit.
 | 1.0 | b2a832f (layout flow of 1207652) | r12 | SIGNOFF PASS, 29 passed; three own targets in `signoff/pending` | `git checkout b2a832f`, then `make signoff` |
 | 1.1 | fa7365b | r16 | SIGNOFF PASS, 29 passed; every own check passes; `signoff/pending` empty | `git checkout fa7365b`, then `make signoff` (53 minutes); rebuilt again beside run r21 (final DEF sha256 starting ac5b3a7b) |
 | 1.2 | 991b133 | r18 | SIGNOFF PASS frcc_eco, 29 passed, and 30 with `--release`; not signed off as a release (utilization 45.8 %) | `git checkout 991b133`, then `make signoff`, which builds release 1.1 and then the functional ECO |
-| 2.0 | cb05e8c (layout flow), with the documents of the commit that carries this table | r21 | SIGNOFF OPEN, 28 passed, open: electrical (clean clone of 8bfcb25); two own checks fail (clk_smp insertion, utilization); not signed off | `make signoff` at any later commit (final DEF sha256 starting f56486a4, 60 minutes) |
+| 2.0 | efdf14d (layout flow), with the documents and recorded figures of the commit that carries this table | r24 | SIGNOFF PASS, 28 passed (clean clone of efdf14d, with `--record`); every own check passes; `signoff/pending` empty | `make signoff` at any later commit (final DEF sha256 starting f45d50fb, 70 minutes) |
 
 The release criteria of 1.1 and 1.2 and the history of the functional ECO are in runs/r16, r17 and
 r18.
 
 ## Using the repository
 
-The test command is `make ci` (`.ci/run` installs what it needs and calls it; 801 s from a clean clone with an empty HOME at commit 8bfcb25, with the sign-off's checks on 8 cores). It runs the
+The test command is `make ci` (`.ci/run` installs what it needs and calls it; 1,071 s from a clean clone with an empty HOME at commit efdf14d, with the sign-off's checks on 8 cores). It runs the
 sign-off's lock, design, bench, coverage and mutant checks, the flow through placement,
 equivalence of the placed netlist with the RTL, the early sign-off on the placed design, the
 floorplan check, the scan shift simulation, the four-state reset simulation, and the long bench runs
