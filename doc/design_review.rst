@@ -349,7 +349,8 @@ layout (rows F12 to F18).
        can end over the 0.6 ns skew and the 3.0 ns clk_smp limits.
      - serious
      - The choice stands. The chosen tree is measured on the sign-off's extraction before release:
-       clk_smp 2.842 ns, skew 0.263 ns, clk_sys 3.027 ns and 0.545 ns (run r23, trial e).
+       clk_smp 2.895 ns and skew 0.320 ns, clk_sys 3.162 ns and skew 0.600 ns, the latter at its
+       limit because a scan lockup latch arrives first (run r24).
      - the own clock report of run r24
    * - F13
      - With inverters alone, a clk_smp branch of the budget (mux, three trunk stages, gate) gives the

@@ -931,7 +931,7 @@ last layout's cells). The south tier sets the width: two FIFOs, two lookups, two
 2172.1 x 1422.6 um (3.090 mm2, 1.53:1), and with 10 um die margins, which hold the pins, the ends of
 the supply straps and the routes to the AHB and ring pins over the banks, the die is
 2192.36 x 1444.32 um (3.166 mm2, against the 3.175 mm2 limit and release 1.1's 3.172 mm2). The
-layout on this outline reaches 0.4568 mm2 of cells, 45.2 % (run r23). The outline of release 2.0's
+layout on this outline reaches 0.4561 mm2 of cells, 45.1 % (run r24). The outline of release 2.0's
 first layout, sized from a growth factor on the netlist, came out 1.6 points over (run r20).
 
 The message RAM banks sit against the north core edge, inside their keep-outs, so no rows lie above

@@ -65,6 +65,15 @@ extraction, at ss::
    PASS  ss_100C_1v60 clk_ring: 438 registers and 0 macro pins, insertion mean 2.192 max 2.340 ns, skew 0.227 ns, 35 port registers within 0.037 ns of the mean
 
 
+With the figures recorded, ``signoff run signoff/frcc.toml --release`` ran on the third clone's
+build (``--out build/signoff/release``)::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS frcc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+A plain ``make signoff`` at a commit that carries the recorded figures was not run again from a
+clean clone.
+
 Figures
 -------
 

@@ -12,9 +12,11 @@ at 80 MHz at ss, 1.60 V, 100 C, in a functional and a scan-shift mode.
 Release 2.0 carries the duplicate filter's fix of release 1.2 in its RTL, and a layout flow whose
 repairs take only what the constraints' limits and the failing paths need (runs r19 and r20), with
 rows beside the outer banks' read ports, reset trees kept from the repairs and clock trees of
-inverters alone (run r23). It is **signed off**: `make signoff` from a clean clone of commit efdf14d
-gives SIGNOFF PASS frcc, every own check and the long bench runs pass, and `signoff/pending` is
-empty (run r24).
+inverters alone (run r23). It is **signed off**: `make signoff` from a clean clone of commit efdf14d,
+with the sign-off recording its figures (`--record`, since the layout moved them), gives SIGNOFF
+PASS frcc, every own check and the long bench runs pass, and `signoff/pending` is empty (run r24).
+`signoff run signoff/frcc.toml --release` on that build then gives SIGNOFF PASS frcc, 29 passed,
+with every recorded figure within 2 %.
 
 Release 2.0, sign-off and own checks of run r24 (a clean clone of commit efdf14d):
 
@@ -75,7 +77,7 @@ The landed repository carries no tags; each release is named by its commit.
 | 1.0 | b2a832f (layout flow of 1207652) | r12 | SIGNOFF PASS, 29 passed; three own targets in `signoff/pending` | `git checkout b2a832f`, then `make signoff` |
 | 1.1 | fa7365b | r16 | SIGNOFF PASS, 29 passed; every own check passes; `signoff/pending` empty | `git checkout fa7365b`, then `make signoff` (53 minutes); rebuilt again beside run r21 (final DEF sha256 starting ac5b3a7b) |
 | 1.2 | 991b133 | r18 | SIGNOFF PASS frcc_eco, 29 passed, and 30 with `--release`; not signed off as a release (utilization 45.8 %) | `git checkout 991b133`, then `make signoff`, which builds release 1.1 and then the functional ECO |
-| 2.0 | efdf14d (layout flow), with the documents and recorded figures of the commit that carries this table | r24 | SIGNOFF PASS, 28 passed (clean clone of efdf14d, with `--record`); every own check passes; `signoff/pending` empty | `make signoff` at any later commit (final DEF sha256 starting f45d50fb, 70 minutes) |
+| 2.0 | efdf14d (layout flow), with the documents and recorded figures of the commit that carries this table | r24 | SIGNOFF PASS, 28 passed (clean clone of efdf14d, with `--record`), and 29 with `--release`; every own check passes; `signoff/pending` empty | `make signoff` at cee6c18, which carries the recorded figures, or any later commit (final DEF sha256 starting f45d50fb, 70 minutes) |
 
 The release criteria of 1.1 and 1.2 and the history of the functional ECO are in runs/r16, r17 and
 r18.
