@@ -115,21 +115,39 @@ set_input_delay -clock clk_smp 0.0 $async_inputs
 set_max_delay 12.5 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
+# crossing endpoints
+# every crossing ends in the first stage of a synchronizer (handshake toggles and Gray pointer
+# bits), at the clear pins of a reset synchronizer (the peer reset states) or in a held word,
+# which its handshake keeps stable from three destination cycles before the load until the
+# acknowledge returns. Synchronizer stages have no input from their own clock. The held words are
+# named by destination clock, since their load enables are timed paths of that clock. Any other
+# path between these clocks is timed as a synchronous one, so a crossing outside these schemes
+# fails timing.
+set sync_first_stages [concat [get_pins {*_sync.stage1*/D}] [get_pins {u_rstsync_*_to_*.stage*/RESET_B}]]
+set held_words_smp [get_pins {g_channel*.u_txw_cdc.dst_data*/D u_cmd_cdc.dst_data*/D u_cfg_cdc.dst_data*/D}]
+set held_words_sys [get_pins {g_channel*.u_txev_cdc.dst_data*/D u_resp_cdc.dst_data*/D u_status_cdc.u_word.dst_data*/D}]
+
 # clk_sys and clk_smp crossings
-# every path between the two clocks ends in a synchronizer or in data held by a toggle handshake;
 # one sample period keeps the skew across a Gray pointer's bits below one write clock
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_sys] -to [get_clocks clk_smp]
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_sys]
-set_false_path -hold -from [get_clocks clk_sys] -to [get_clocks clk_smp]
-set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_sys]
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_sys] -to [concat $sync_first_stages $held_words_smp]
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_smp] -to [concat $sync_first_stages $held_words_sys]
+set_false_path -hold -from [get_clocks clk_sys] -to [concat $sync_first_stages $held_words_smp]
+set_false_path -hold -from [get_clocks clk_smp] -to [concat $sync_first_stages $held_words_sys]
 
 # clk_ring and clk_smp crossings
-# the configuration handshake and the reset state cross through synchronizers with held data,
-# bounded by the faster clock's period
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_smp]
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_ring]
-set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_smp]
-set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_ring]
+# the configuration handshake and the reset states, bounded by the faster clock's period
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_ring] -to [concat $sync_first_stages $held_words_smp]
+set_false_path -hold -from [get_clocks clk_ring] -to [concat $sync_first_stages $held_words_smp]
+
+# scan paths between the trees
+# a chain passes from one clock tree to the next through a lockup latch. scan_en holds every scan
+# flop on its data input in this mode, so these paths carry no data; one sample period bounds them
+# as it bounds the other crossings. The latches exist from the layout's scan step on.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches] > 0} {
+  set_max_delay 12.5 -ignore_clock_latency -from $lockup_latches
+  set_false_path -hold -from $lockup_latches
+}
 
 # resets into clk_smp
 # rst_sys_n and rst_ring_n reach clk_smp only at the clear pins of a reset synchronizer, and their port

@@ -47,12 +47,14 @@ reason = "the FlexRay receive lines are asynchronous and enter each codec throug
 [[crossing]]
 scheme = "synchroniser"
 from = ["g_channel[*].u_txev_cdc.request", "g_channel[*].u_txev_cdc.acknowledge", "g_channel[*].u_txw_cdc.request", "g_channel[*].u_txw_cdc.acknowledge", "u_cfgreq_cdc.request", "u_cfgreq_cdc.acknowledge", "u_cfg_cdc.request", "u_cfg_cdc.acknowledge", "u_cmd_cdc.request", "u_cmd_cdc.acknowledge", "u_resp_cdc.request", "u_resp_cdc.acknowledge", "u_status_cdc.u_word.request", "u_status_cdc.u_word.acknowledge"]
-reason = "toggles of the word handshakes between clk_sys, clk_smp and clk_ring, each taken through a two-stage synchronizer"
+stages = 3
+reason = "toggles of the word handshakes between clk_sys, clk_smp and clk_ring, each taken through a three-stage synchronizer, one stage more than the peer reset states"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["g_channel[*].u_rx_fifo.u_write_pointer.src_gray", "g_channel[*].u_rx_fifo.u_read_pointer.src_gray"]
-reason = "receive FIFO pointers in Gray code, which moves one bit per source cycle, each bit through a two-stage synchronizer"
+stages = 3
+reason = "receive FIFO pointers in Gray code, which moves one bit per source cycle, each bit through a three-stage synchronizer, one stage more than the peer reset states"
 
 [[crossing]]
 scheme = "qualified"
@@ -69,9 +71,9 @@ reason = "rst_smp_n is released asynchronously and reaches the clk_smp logic onl
 [[crossing]]
 scheme = "reset"
 from = ["rst_sys_n", "rst_ring_n", "u_rstsync_smp.stage2"]
-to = ["u_active_*.stage*"]
+to = ["u_rstsync_*_to_*.stage*"]
 modes = ["func"]
-reason = "each domain's reset state reaches the other domains through reset synchronizers of their own"
+reason = "each domain's reset state is caught by a reset synchronizer in each other domain, whose output feeds only a two-stage synchronizer that hands it to the logic as data"
 
 # macro power for the drop
 # each macro counts 5 mW; the workload run of r03 already charges each one through its Liberty
