@@ -292,6 +292,12 @@ neither channel bit set. The payload window refuses
 every access while ``BUFSEL`` is at or above ``BUFFER_COUNT``; a payload word past the 1536-word
 space is not written and reads as zero.
 
+In ``POC_STATUS``, the config error is cleared by a ``READY`` that succeeds and wakeup received
+by ``WAKEUP``. A clk_smp reset clears both, while ``CONFIG`` and ``READY`` leave wakeup received as
+it is. Transmit error A or B means that a frame or symbol on that channel was ended early since the
+last ``CONFIG`` or clk_smp reset, because a payload word was missing when due or the transmission
+was stopped.
+
 ``HANDLER_WORDS`` counts, in each cycle, a granted message RAM read, a granted message RAM write,
 and each FIFO word or transmit event taken without a RAM write. ``HANDLER_BUSY`` counts the cycles
 in which a host RAM access is pending, a receive job is active or its FIFO shows a word, or a
@@ -302,8 +308,9 @@ clk_sys reset 128 writes.
 
 ``IRQ_STATUS`` bit 0 is set by any change of the state that ``POC_STATUS`` shows (15 included), so
 it is set when the status first becomes known after a reset. Bit 1 is set by a rising
-``config_error``, ``sync_missing``, limit error or transmit error flag. Bit 4 and the epoch step
-when the known cycle count changes. Bit 2 is set when a frame is stored in a buffer with its
+``config_error``, ``sync_missing``, limit error or transmit error flag. Bit 4 is set and the epoch
+steps when the cycle count changes while the status stays known. A count that becomes known after
+a reset sets neither. Bit 2 is set when a frame is stored in a buffer with its
 interrupt enable set, and bit 3 when such a buffer's TXR clears after sending. ``irq[0]`` is the
 OR of the enabled status bits 0, 1 and 4, and ``irq[1]`` of bits 2 and 3. Both are registered.
 
@@ -375,7 +382,7 @@ endian, and unused bits read as zero. All registers reset to zero.
      - ``micro_per_macro``
      - 8
    * - 0x03, 0x04
-     - ``static_slot_count``
+     - ``static_slot_count``, 2 to 1023 (with one static slot the node never leaves startup)
      - 10
    * - 0x05
      - ``static_slot_length`` (macroticks)
@@ -433,10 +440,11 @@ endian, and unused bits read as zero. All registers reset to zero.
      - ``decoding_delay`` (microticks)
      - 8
    * - 0x20
-     - status (read only): bit 0 a configuration has been sent since the last register write
+     - status (read only): bit 0 a configuration has been sent since the last write to one of
+       the registers 0x00 to 0x1D
      - 1
 
-Other addresses read as zero and ignore writes.
+Other addresses read as zero. Writes to 0x20 and to other addresses are ignored.
 
 Where requests meet
 -------------------
@@ -461,7 +469,8 @@ Where requests meet
      - frame dropped, ML and SC set
    * - buffer for both channels
      - A and B copies of one slot and cycle
-     - first valid copy stored, second dropped without a flag
+     - first valid copy stored, second dropped without a flag; copies that end on the same clk_smp
+       edge are stored in either order (header word 3 bit 17 names the channel)
    * - buffer for both channels
      - transmit on A and B with different dynamic timing
      - TXR clears after both channels have sent; host writes get ERROR until then
@@ -496,9 +505,12 @@ Resets
      - an AHB address phase and a pass-through transfer are accepted; ``POC_STATUS`` reads unknown
        until the engine's status arrives (a few clk_sys cycles)
    * - ``rst_smp_n``
-     - TxEN released on both channels; received frames in the FIFOs are lost; ``POC_STATUS`` reads
-       unknown; a waiting command ends with ERROR
-     - the engine is in config; commands and lookup writes are accepted once the status is known
+     - TxEN released on both channels at once, without a clk_smp edge; received frames in the FIFOs
+       are lost; the transmit direction table is cleared; from the fourth clk_sys edge after the
+       assertion, ``POC_STATUS`` reads unknown and a waiting command ends with ERROR
+     - the engine is in config; commands and lookup writes are accepted once the status is known;
+       ``TXDIR`` must be given again before ``READY``, and until then the static slots that
+       buffers serve stay silent
    * - ``rst_ring_n``
      - ``ring_out_valid`` low; registers zero
      - a ring frame that starts in that cycle after an idle cycle is parsed and forwarded

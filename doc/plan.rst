@@ -227,7 +227,7 @@ one free words. When the FIFO fills during a frame, the frame is dropped whole: 
 returns to the reserved descriptor, the 8-bit drop counter of the channel increments (it stops
 at 255) and the decoder ignores the rest of the frame. The write side publishes its pointer only
 when a frame is complete, as a Gray code that steps one word per clk_smp cycle until it reaches
-the frame end, through a two-stage synchronizer. The handler therefore sees only complete frames
+the frame end, through a three-stage synchronizer. The handler therefore sees only complete frames
 and reads the descriptor before any word of the frame. The read side presents the word at the
 head (``rd_valid``, ``rd_data``); after ``rd_take`` the next word is presented within two clk_sys
 cycles.
@@ -338,8 +338,9 @@ Each channel has its own dynamic slot counter, which starts at ``static_slot_cou
 advances at every minislot boundary while the channel is idle. While a frame is sent or received
 on the channel, it holds, and it advances at the first minislot boundary after the channel is
 idle again. A dynamic frame starts at a minislot action point, and only while at least
-``payload_length_static`` plus 8 minislots remain in the segment. Outside the static and dynamic
-segments the slot outputs to the codecs read slot 0 with no buffer.
+``payload_length_static`` plus 8 minislots, the current one included, remain in the segment.
+Outside the static and dynamic segments the slot outputs to the codecs read slot 0 with no
+buffer.
 
 Slot lookup and transmit decisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -413,7 +414,7 @@ expected point, the node enters normal active. Otherwise it listens again.
 
 A coldstart node whose channels stay idle for the listen timeout starts a coldstart, while
 ``coldstart_attempts`` remain. It sends a CAS on its enabled channels, starts cycle 0 eleven idle bits
-after the CAS (94 microticks after TxEN is released, with the encoder's and the engine's own
+after the CAS (90 microticks after TxEN is released, with the encoder's and the engine's own
 delays), and sends startup frames in its key slot in
 every cycle from 0 on, so that other nodes can integrate. In cycles 4 to 7 it needs a startup
 frame from another node, in its slot and cycle and within the offset limit, in at least one
@@ -443,7 +444,9 @@ A valid frame with the sync bit set, received in the static segment with its fra
 the current slot and its cycle count equal to the current cycle, gives a deviation on its
 channel: the time of its reference point from the slot start, less the expected arrival. A
 positive deviation means that the sender is late against the local clock. The deviations are
-kept for at most 15 sync nodes, identified by frame ID, per channel and per even and odd cycle.
+kept for each sync node, identified by frame ID, per channel and per even and odd cycle. At most
+15 sync nodes are supported. With more, the deviations of the first 15 slots of a cycle that give
+one are kept.
 A sync node's own sync frames (frame ID equal to ``key_slot_id``) give no value. Deviations
 are 16-bit signed microtick values, saturated.
 
@@ -469,8 +472,8 @@ rate midpoint. A correction whose magnitude exceeds its limit (``offset_correcti
 to the limit and sets its error flag; a value equal to the limit sets no flag. The offset term is
 computed at every NIT and applied in odd cycles only. An empty offset list gives an offset
 correction of zero and sets ``sync_missing``; after an odd cycle an empty rate list also sets
-``sync_missing`` and leaves the rate correction unchanged. Both corrections and the flags are
-reported in the protocol status; the flags describe the last computation.
+``sync_missing`` and leaves the rate correction and its limit flag unchanged. Both corrections
+and the flags are reported in the protocol status; the flags describe the last computation.
 
 The configuration must leave a NIT of at least one macrotick (``nit_start`` below
 ``macro_per_cycle``), because the offset correction ends on a NIT macrotick, and must keep
@@ -616,7 +619,9 @@ For each frame in a FIFO the handler reads the descriptor and then:
    and ignores the frame when the buffer transmits, does not serve the channel or the cycle, or
    holds the other channel's copy of this slot and cycle (above). A buffer with ND set drops the
    frame and sets ML and SC, without an interrupt. Frames from both channels for one buffer are
-   handled one after the other, channel A first on a tie.
+   handled one after the other. When the copies on A and B end on the same clk_smp edge, either
+   can be stored, depending on the order in which the message RAM serves the two receive jobs;
+   bit 17 of header word 3 names the stored copy's channel.
 4. A frame that is taken has its header word written to word 2, its first
    ``min(word count - 1, ceil(payload_length / 2))`` payload words written from the data pointer,
    and the rest discarded. Word 3 is then written with bits 19 and 20 clear, and ND and SC are
@@ -779,8 +784,13 @@ Both modes' constraints put it on the SRAM clock pins as extra hold uncertainty,
 corner that sign-off names. The layout times every corner at once and repairs against the largest
 margin, 0.07 ns, at all of them.
 
-Each domain's reset state is synchronized into the others by ``reset_sync`` instances, and every
-crossing clears its toggles on both sides while either side is in reset. The owner of a state
+Each domain's reset state is synchronized into the others. In each receiving domain a
+``reset_sync`` instance catches a reset of any length and holds it for two cycles after its
+release, and its output feeds only a two-stage ``sync_bit``, which gives the logic the peer state
+on both edges of the receiving clock. Every crossing clears its toggles on both sides while
+either side is in reset or its peer state is low. The handshake toggles and the receive FIFO's
+Gray pointers pass three stages, one more than the peer state, so that a reset of the other side
+is seen no later than the toggles that it clears. The owner of a state
 (the engine for the protocol status) sends it again when the reset ends. In ``scan_mode`` the
 tester drives every reset directly, and ``scan_mode`` changes only while all three resets are
 asserted.
