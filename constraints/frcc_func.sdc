@@ -123,7 +123,8 @@ set_false_path -hold -from $async_inputs
 # named by destination clock, since their load enables are timed paths of that clock. Any other
 # path between these clocks is timed as a synchronous one, so a crossing outside these schemes
 # fails timing.
-set sync_first_stages [concat [get_pins {*_sync.stage1*/D}] [get_pins {u_rstsync_*_to_*.stage*/RESET_B}]]
+set sync_first_stages [concat [get_pins {*.u_req_sync.stage1*/D *.u_ack_sync.stage1*/D *.g_sync*.u_sync.stage1*/D}] \
+  [get_pins {u_rstsync_*_to_*.stage*/RESET_B}]]
 set held_words_smp [get_pins {g_channel*.u_txw_cdc.dst_data*/D u_cmd_cdc.dst_data*/D u_cfg_cdc.dst_data*/D}]
 set held_words_sys [get_pins {g_channel*.u_txev_cdc.dst_data*/D u_resp_cdc.dst_data*/D u_status_cdc.u_word.dst_data*/D}]
 
@@ -151,6 +152,7 @@ if {[llength $lockup_latches] > 0} {
 
 # resets into clk_smp
 # rst_sys_n and rst_ring_n reach clk_smp only at the clear pins of a reset synchronizer, and their port
-# budgets count inside the bound, so each gets one sample period on top of its budget
-set_max_delay 19.2 -ignore_clock_latency -from [get_ports rst_sys_n] -to [get_clocks clk_smp]
-set_max_delay 28.5 -ignore_clock_latency -from [get_ports rst_ring_n] -to [get_clocks clk_smp]
+# budgets count inside the bound, so each gets one sample period on top of its budget. The pins are
+# named, so that these bounds take precedence over the clock-to-pin crossing bounds above.
+set_max_delay 19.2 -ignore_clock_latency -from [get_ports rst_sys_n] -to [get_pins {u_rstsync_sys_to_smp.stage*/RESET_B}]
+set_max_delay 28.5 -ignore_clock_latency -from [get_ports rst_ring_n] -to [get_pins {u_rstsync_ring_to_smp.stage*/RESET_B}]
