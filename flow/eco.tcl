@@ -219,10 +219,23 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       set count [llength $group]
       set x [ord::dbu_to_microns [expr {($sum_x / $count + $driver_x) / 2}]]
       set y [ord::dbu_to_microns [expr {($sum_y / $count + $driver_y) / 2}]]
+
+      # a load can be a kept repeater of the tree, which the insertion refuses while it is kept
+      set kept_repeaters {}
+      foreach pin_name $group_pins {
+        set load_inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+        if {[$load_inst isDoNotTouch]} {
+          $load_inst setDoNotTouch 0
+          lappend kept_repeaters $load_inst
+        }
+      }
       $net setDoNotTouch 0
       insert_buffer -buffer_cell $::env(ECO_KEPT_BUFFER_CELL) -load_pins $group_pins -location [list $x $y] \
         -buffer_name ${eco_name}_slew_$slew_index -net_name ${eco_name}_slew_net_$slew_index
       $net setDoNotTouch 1
+      foreach load_inst $kept_repeaters {
+        $load_inst setDoNotTouch 1
+      }
       set split [string last / $pin_name]
       set new_net [[[$block findInst [string range $pin_name 0 [expr {$split - 1}]]] findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
       $new_net setDoNotTouch 1
