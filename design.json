@@ -107,7 +107,8 @@
       "+test=startup",
       "+test=short_nit",
       "+test=high_ids",
-      "+test=duplicates"
+      "+test=duplicates",
+      "+test=regressions"
     ]
   },
   "spec": "doc/plan.rst",
