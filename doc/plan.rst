@@ -361,6 +361,23 @@ example while clk_sys is in reset. In any other static slot the node stays silen
 handler does. In a dynamic transmit slot the fallback is clear, so an unanswered request sends
 nothing.
 
+The engine issues the request 4 microticks after the slot start (the macrotick that starts the
+static slot or the minislot), and the answer must reach the encoder before the action point. The
+answer takes longest when both channels request in one slot, each buffer is reached through a
+link, and both receive jobs and the host are served between the four header reads: three clk_sys
+cycles to synchronize the request, at most 46 clk_sys cycles until the answer word toggles back,
+and three clk_smp cycles to synchronize it, 53 microticks in all. With each macrotick counted one
+microtick short for the rate correction, the least action points are therefore
+
+- ``action_point_offset * (micro_per_macro - 1)`` of at least 53 microticks, and
+- ``minislot_action_point * (micro_per_macro - 1)`` of at least 53 microticks,
+
+which is 2 macroticks at 40 microticks a macrotick. The bound comes from the handler's arbitration
+rules. The testbench's heaviest traffic needed 40 microticks, and 26 are enough when the message
+RAM serves nothing else. A dynamic slot also needs
+``(minislot_length - minislot_action_point) * micro_per_macro`` of at least 16 microticks, so that
+the closing event of the slot before has crossed ahead of the next request.
+
 A request is issued only while clk_sys is out of reset and the channel's two-entry event queue
 has room for the request and its closing event; otherwise a static transmit slot sends its null
 frame without a request. The tag toggles at every transmit slot, with or without a request, so a
