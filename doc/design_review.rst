@@ -395,12 +395,11 @@ Mutants that survive
 
 The sign-off draws the same 30 mutants over all modules and 20 in control logic on every run.
 Of the eight that survived the testbench of run r05, three are now caught by checks written from
-the specification: the status read right after ``rst_smp_n`` falls (``resets``, mutant 30), frame
+the specification: the status read soon after ``rst_smp_n`` falls (``resets``, mutant 30), frame
 IDs above 1023 on both channels (``high_ids``, mutant 90) and a NIT that an offset correction cuts
 to 5 or 6 microticks (``short_nit``, mutant 104). The other five change nothing that the
-specification promises at the ports. With the RTL of release 2.0 the draw numbers two of them
-differently: the sign-off of run r21 reports the same mutations of ``transmit_channel`` (channel B)
-and ``transfer_engine`` as survivors 92 and 107.
+specification promises at the ports. The draw numbers them by the RTL it is taken from; the
+numbers below are those of the RTL of run r25.
 
 .. list-table::
    :header-rows: 1
@@ -416,16 +415,16 @@ and ``transfer_engine`` as survivors 92 and 107.
      - ``gray_pointer`` (FIFO A read side): ``src_gray`` loses its reset
      - It loads the held zero pointer at the first clk_sys edge in reset. Only a ``rst_sys_n`` pulse
        shorter than one clk_sys period could show the old pointer, for one clk_smp cycle.
-   * - 32
+   * - 31
      - ``serial_crc`` (header CRC of encoder A): feedback inverted
      - The added term does not depend on the data, and its bit 10 is 0 at all eleven shifts that
        send the CRC, so every header goes out with the same CRC (also seen on 1,000 random
        headers).
-   * - 93
+   * - 92
      - ``transmit_channel`` (channel B): TXR sampled in every cycle
      - It differs only for a ``TXR_SET`` that completes within three clk_sys cycles of the slot's
        read of header word 0, where the specification allows the data frame or the null frame.
-   * - 108
+   * - 107
      - ``transfer_engine``: the ``HOST_IDLE`` term of ``host_free`` stuck at 1
      - A read-ahead that matches the host job's address can be seen only while the job is in
        ``HOST_IDLE``, so the term never changes the outcome.
