@@ -101,6 +101,14 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # slew on the wires as routed; only the nets of pins within the margin of their limit may change,
   # so that the rest of the routed design stays as it is
   extract_slow $reports/$::env(ECO_OUTPUT)_slow_$round.spef
+
+  # paths that miss at the slow corner on the extraction get their cells sized and buffered, since
+  # the earlier stages repaired them on estimates; the reset trees stay kept
+  set setup_before [worst_slack -max]
+  if {$setup_before < $::env(ECO_SETUP_MARGIN)} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 $::env(SETUP_REPAIR_SCOPE)
+  }
+  set setup_after [worst_slack -max]
   set eco_nets {}
   foreach pin_name [slew_violators $margin_limit] {
     set net [get_nets -of_objects [get_pins $pin_name]]
@@ -309,7 +317,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     release_unlisted_contacts $blockages
   }
   set violations [expr {$violations + $round_violations}]
-  puts $summary "round $round: diodes added $diodes, nets repaired for slew [llength $repaired_nets],\
+  puts $summary "round $round: setup [format %.3f $setup_before] to [format %.3f $setup_after] ns, diodes added $diodes, nets repaired for slew [llength $repaired_nets],\
     kept nets' drivers made stronger $kept_drivers, clock drivers made stronger $clock_drivers, buffers halfway $halfway, cells new, resized or moved $changed, nets routed again [dict size $touched],\
     router violations $round_violations"
   if {$changed == 0} {

@@ -205,6 +205,9 @@ export ECO_KEPT_BUFFER_CELL := sky130_fd_sc_hd__buf_16
 export ECO_KEPT_GROUP_PINS := 6
 # register clock slew at the slow corner, in ns, over which the ECO makes the pin's driver stronger
 export ECO_CLOCK_SLEW := 0.22
+# setup slack, in ns, to which each round repairs the paths on its extraction of the slow corner; the
+# ECO's timing read within 50 ps of the sign-off's on earlier layouts
+export ECO_SETUP_MARGIN := 0.05
 
 LAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
 CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
@@ -345,7 +348,8 @@ $(LAYOUT_DIR)/antenna_pins.txt: $(LAYOUT_DIR)/8_detailed_route.odb flow/antenna_
 	  || { tail -20 $(LAYOUT_DIR)/antenna_check.log; exit 1; }
 
 ECO_SETTINGS = $(SCENE_SETTINGS) $(DETAILED_ROUTE_SETTINGS) MODE_PORTS INCREMENTAL_ROUTE_ITERATIONS DIODE_CELL \
-  ECO_EXTRACTION_RULES ECO_CUT_LEF ECO_SLEW_MARGIN ECO_ROUNDS ECO_ROUTE_CALLS MAX_WIRE_LENGTH MAX_TRANSITION ECO_BUFFER_CELL ECO_KEPT_BUFFER_CELL ECO_KEPT_GROUP_PINS ECO_CLOCK_SLEW CAP_MARGIN
+  ECO_EXTRACTION_RULES ECO_CUT_LEF ECO_SLEW_MARGIN ECO_ROUNDS ECO_ROUTE_CALLS MAX_WIRE_LENGTH MAX_TRANSITION ECO_BUFFER_CELL ECO_KEPT_BUFFER_CELL ECO_KEPT_GROUP_PINS ECO_CLOCK_SLEW CAP_MARGIN \
+  ECO_SETUP_MARGIN SETUP_REPAIR_SCOPE
 ECO_INPUTS = $(SCENE_VIEWS) $(ECO_EXTRACTION_RULES) $(ECO_CUT_LEF) flow/setup.tcl flow/scenes.tcl flow/pin_contacts.tcl \
   flow/eco.tcl
 
