@@ -75,18 +75,21 @@ proc slew_violators {limit} {
   return [lsort -unique $violators]
 }
 
-# (x y item) points split across their longer side until no group holds more than limit
-proc split_by_place {points limit} {
-  if {[llength $points] <= $limit} {
-    return [list $points]
-  }
+# (x y item) points split across their longer side until no group holds more than limit points or
+# spreads over more than span database units
+proc split_by_place {points limit span} {
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] == 1 || ([llength $points] <= $limit && max($width, $height) <= $span)} {
+    return [list $points]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
   set points [lsort -integer -index $axis $points]
   set half [expr {[llength $points] / 2}]
-  return [concat [split_by_place [lrange $points 0 [expr {$half - 1}]] $limit] \
-    [split_by_place [lrange $points $half end] $limit]]
+  return [concat [split_by_place [lrange $points 0 [expr {$half - 1}]] $limit $span] \
+    [split_by_place [lrange $points $half end] $limit $span]]
 }
 
 set margin_limit [expr {$::env(MAX_TRANSITION) * (100.0 - $::env(ECO_SLEW_MARGIN)) / 100.0}]
@@ -214,7 +217,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       lassign [$load getAvgXY] found load_x load_y
       lappend points [list $load_x $load_y $pin_name]
     }
-    foreach group [split_by_place $points $::env(ECO_KEPT_GROUP_PINS)] {
+    foreach group [split_by_place $points $::env(ECO_KEPT_GROUP_PINS) [ord::microns_to_dbu $::env(ECO_KEPT_GROUP_SPAN)]] {
       set sum_x 0
       set sum_y 0
       set group_pins {}

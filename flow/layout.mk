@@ -62,7 +62,7 @@ export MAX_ROUTING_LAYER := met4
 export SCAN_CHAINS := 8
 export SCAN_LOCKUP_CELL := sky130_fd_sc_hd__dlxtn_1
 export SCAN_OUT_GATE_CELL := sky130_fd_sc_hd__and2_1
-export SCAN_SYNC_FIRST_STAGE := (^|\.)stage1($$|\$$|\[)
+export SCAN_SYNC_FIRST_STAGE := (^|\.)stage1($$|\$$|\[)|_sync\.stage2($$|\$$)
 # scan_en reaches the scan enables through a tree of buffers by place, each leaf driving this many
 export SCAN_ENABLE_FANOUT := 24
 
@@ -203,6 +203,10 @@ export ECO_BUFFER_CELL := sky130_fd_sc_hd__buf_4
 # ECO_KEPT_GROUP_PINS by place, each halfway from the driver to its group
 export ECO_KEPT_BUFFER_CELL := sky130_fd_sc_hd__buf_16
 export ECO_KEPT_GROUP_PINS := 6
+# a group is also split while its pins spread over more than this, in um, since one buffer at the middle
+# of far pins brings none of them nearer (run r25: three pins of a reset trunk over the limit through six
+# rounds, each with one more buffer)
+export ECO_KEPT_GROUP_SPAN := 150
 # register clock slew at the slow corner, in ns, over which the ECO makes the pin's driver stronger
 export ECO_CLOCK_SLEW := 0.22
 # setup slack, in ns, to which each round repairs the paths on its extraction of the slow corner; the
@@ -266,13 +270,13 @@ $(LAYOUT_DIR)/2_scan.odb: $(LAYOUT_DIR)/scan.stamp
 	$(PNR) flow/scan_swap.tcl > $(LAYOUT_DIR)/2_scan.log 2>&1 || { tail -40 $(LAYOUT_DIR)/2_scan.log; exit 1; }
 
 $(LAYOUT_DIR)/global_place.stamp: $(LAYOUT_DIR)/2_scan.odb FORCE
-	$(call layout_stamp,$(LAYOUT_DIR)/2_scan.odb flow/setup.tcl flow/global_place.tcl,$(PLACE_SETTINGS))
+	$(call layout_stamp,$(LAYOUT_DIR)/2_scan.odb $(SDC_FILE) flow/setup.tcl flow/global_place.tcl,$(PLACE_SETTINGS))
 
 $(LAYOUT_DIR)/3_global_place.odb: $(LAYOUT_DIR)/global_place.stamp
 	$(PNR) flow/global_place.tcl > $(LAYOUT_DIR)/3_global_place.log 2>&1 || { tail -40 $(LAYOUT_DIR)/3_global_place.log; exit 1; }
 
 $(LAYOUT_DIR)/stitch.stamp: $(LAYOUT_DIR)/3_global_place.odb FORCE
-	$(call layout_stamp,$(LAYOUT_DIR)/3_global_place.odb flow/setup.tcl flow/stitch.tcl flow/scan_chains.py \
+	$(call layout_stamp,$(LAYOUT_DIR)/3_global_place.odb $(SDC_FILE) flow/setup.tcl flow/stitch.tcl flow/scan_chains.py \
 	  flow/reset_trees.py flow/lefdef.py,$(STITCH_SETTINGS))
 
 $(LAYOUT_DIR)/4_stitched.odb: $(LAYOUT_DIR)/stitch.stamp
@@ -283,7 +287,7 @@ $(LAYOUT_DIR)/4_stitched.odb: $(LAYOUT_DIR)/stitch.stamp
 	$(PNR) flow/stitch.tcl > $(LAYOUT_DIR)/4_stitched.log 2>&1 || { tail -40 $(LAYOUT_DIR)/4_stitched.log; exit 1; }
 
 $(LAYOUT_DIR)/repair.stamp: $(LAYOUT_DIR)/4_stitched.odb FORCE
-	$(call layout_stamp,$(LAYOUT_DIR)/4_stitched.odb flow/setup.tcl flow/repair.tcl $(PLACEMENT_REPORTS),$(REPAIR_SETTINGS))
+	$(call layout_stamp,$(LAYOUT_DIR)/4_stitched.odb $(SDC_FILE) flow/setup.tcl flow/repair.tcl $(PLACEMENT_REPORTS),$(REPAIR_SETTINGS))
 
 $(LAYOUT_DIR)/5_placed.odb: $(LAYOUT_DIR)/repair.stamp
 	$(PNR) flow/repair.tcl > $(LAYOUT_DIR)/5_placed.log 2>&1 || { tail -40 $(LAYOUT_DIR)/5_placed.log; exit 1; }
@@ -349,7 +353,7 @@ $(LAYOUT_DIR)/antenna_pins.txt: $(LAYOUT_DIR)/8_detailed_route.odb flow/antenna_
 
 ECO_SETTINGS = $(SCENE_SETTINGS) $(DETAILED_ROUTE_SETTINGS) MODE_PORTS INCREMENTAL_ROUTE_ITERATIONS DIODE_CELL \
   ECO_EXTRACTION_RULES ECO_CUT_LEF ECO_SLEW_MARGIN ECO_ROUNDS ECO_ROUTE_CALLS MAX_WIRE_LENGTH MAX_TRANSITION ECO_BUFFER_CELL ECO_KEPT_BUFFER_CELL ECO_KEPT_GROUP_PINS ECO_CLOCK_SLEW CAP_MARGIN \
-  ECO_SETUP_MARGIN SETUP_REPAIR_SCOPE
+  ECO_SETUP_MARGIN SETUP_REPAIR_SCOPE ECO_KEPT_GROUP_SPAN
 ECO_INPUTS = $(SCENE_VIEWS) $(ECO_EXTRACTION_RULES) $(ECO_CUT_LEF) flow/setup.tcl flow/scenes.tcl flow/pin_contacts.tcl \
   flow/eco.tcl
 
@@ -370,9 +374,23 @@ $(LAYOUT_DIR)/antenna_pins_eco.txt: $(LAYOUT_DIR)/8_eco.odb flow/antenna_check.t
 $(LAYOUT_DIR)/eco_antenna.stamp: $(LAYOUT_DIR)/antenna_pins_eco.txt FORCE
 	$(call layout_stamp,$(LAYOUT_DIR)/8_eco.odb $(LAYOUT_DIR)/antenna_pins_eco.txt $(ECO_INPUTS),$(ECO_SETTINGS))
 
+# the pass's own rounds reroute nets too, so the checker reads its result again, and up to two more
+# passes follow until it finds nothing
 $(LAYOUT_DIR)/8_eco_antenna.odb: $(LAYOUT_DIR)/eco_antenna.stamp
 	ECO_INPUT=8_eco ECO_OUTPUT=8_eco_antenna ECO_ANTENNA_PINS=$(LAYOUT_DIR)/antenna_pins_eco.txt \
 	  $(PNR) flow/eco.tcl > $(LAYOUT_DIR)/8_eco_antenna.log 2>&1 || { tail -40 $(LAYOUT_DIR)/8_eco_antenna.log; exit 1; }
+	@for pass in 2 3 4; do \
+	  ANTENNA_DEF=$(LAYOUT_DIR)/8_eco_antenna.def ANTENNA_PINS=$(LAYOUT_DIR)/antenna_pins_eco_$$pass.txt \
+	    ANTENNA_REPORT=$(LAYOUT_DIR)/reports/antenna_check_eco_$$pass.rpt \
+	    $(OPENROAD) -no_init -exit flow/antenna_check.tcl > $(LAYOUT_DIR)/antenna_check_eco_$$pass.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/antenna_check_eco_$$pass.log; exit 1; }; \
+	  if [ ! -s $(LAYOUT_DIR)/antenna_pins_eco_$$pass.txt ]; then echo "antenna: clean after pass $$((pass - 1))"; exit 0; fi; \
+	  if [ $$pass = 4 ]; then echo "antenna: pins still over after pass 3"; cat $(LAYOUT_DIR)/antenna_pins_eco_$$pass.txt; exit 1; fi; \
+	  ECO_INPUT=8_eco_antenna ECO_OUTPUT=8_eco_antenna_$$pass ECO_ANTENNA_PINS=$(LAYOUT_DIR)/antenna_pins_eco_$$pass.txt \
+	    $(PNR) flow/eco.tcl > $(LAYOUT_DIR)/8_eco_antenna_$$pass.log 2>&1 || { tail -40 $(LAYOUT_DIR)/8_eco_antenna_$$pass.log; exit 1; }; \
+	  cp $(LAYOUT_DIR)/8_eco_antenna_$$pass.odb $(LAYOUT_DIR)/8_eco_antenna.odb; \
+	  cp $(LAYOUT_DIR)/8_eco_antenna_$$pass.def $(LAYOUT_DIR)/8_eco_antenna.def; \
+	done
 
 $(LAYOUT_DIR)/final.stamp: $(LAYOUT_DIR)/8_eco_antenna.odb FORCE
 	$(call layout_stamp,$(LAYOUT_DIR)/8_eco_antenna.odb $(SCENE_VIEWS) $(EXTRACTION_RULES) flow/setup.tcl \
