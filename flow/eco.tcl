@@ -198,19 +198,6 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       dict lappend kept_loads [[$load getNet] getName] $pin_name
       continue
     }
-
-    # a buffer on a clock tree's net would add its delay to every register below; the net's driver is
-    # made stronger instead (run r25: three buf_4 under one clk_sys gate took its registers 0.35 ns
-    # past the insertion limit)
-    if {[[$load getNet] getSigType] eq "CLOCK"} {
-      set driver_inst [$driver getInst]
-      set stronger [strongest_clock_cell [[$driver_inst getMaster] getName]]
-      if {$stronger ne ""} {
-        $driver_inst swapMaster [[ord::get_db] findMaster $stronger]
-        incr clock_drivers
-      }
-      continue
-    }
     lassign [$load getAvgXY] found load_x load_y
     lassign [$driver getAvgXY] found driver_x driver_y
     set x [ord::dbu_to_microns [expr {($load_x + $driver_x) / 2}]]
