@@ -216,3 +216,12 @@ commands and what followed from it.
      - 0
      - clean
      - 0.456
+   * - `r25 <r25-repairs.rst>`_
+     - clean clones of a39b3c2, 6bb18ec and a9b37d8
+     - clean checkout to GDS, whole sign-off with ``--record`` (PASS at 6bb18ec), release 2.1
+     - +0.093 (recovery +0.689)
+     - 0.00
+     - +0.097 (ff)
+     - 0
+     - clean
+     - 0.460
