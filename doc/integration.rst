@@ -6,6 +6,26 @@ ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, final netlist, SPEF for each corner
 both modes and the pass-through pin order. ``make handoff`` writes them to
 ``build/frcc/handoff/``. The ports, registers and their behaviour are given in the FRCC interface.
 
+Release 2.1
+-----------
+
+Release 2.1 mends six faults of release 2.0 and is laid out again on release 2.0's outline (run
+r25). The die, the pin sides, layers and order stay as in release 2.0; the abstract's antenna
+figures, the timing views and the clock arrivals below are new. As software sees it, release 2.1
+differs from release 2.0 in these points, each of which the FRCC interface describes:
+
+- a payload length of 127 gives 64 payload words in the window, in a stored frame and in a sent
+  frame;
+- payload words at data pointer plus offset from 1536 up, 2048 and above included, are not
+  written and read as zero;
+- a ring burst of any length but four is forwarded unchanged and never executed, and only writes
+  to ring registers 0x00 to 0x1D clear the ring status bit;
+- after a ``FREEZE`` between a transmit request and its action point the next request is served;
+- ``POC_STATUS`` reads unknown, and a waiting command ends with ERROR, from the fourth clk_sys edge
+  after ``rst_smp_n`` is asserted, where release 2.0 answered at the first;
+- a handshake between the clock domains takes one clock more on each side (three-stage
+  synchronizers), so the least action points are those that the specification now gives.
+
 Release 2.0
 -----------
 
@@ -82,10 +102,10 @@ The functional clocks enter at their pins (``clk_sys`` and ``clk_ring`` north, `
 south, under lookup 0) into clock muxes placed at those pins. The neighbours' trees must be matched
 to the block's insertion delay, so that the pass-through and AHB budgets hold at the top. The table
 gives the arrival at the block's registers and SRAM clock pins, from the clock port, as late
-arrivals with the SDC's 5 % derate on the sign-off's extracted parasitics of run r24
+arrivals with the SDC's 5 % derate on the sign-off's extracted parasitics of run r25
 (``make check-clocks``). Figures that include the SRAM clock pins rest on the SRAMs' typical-only
-views and are estimates. The earliest clk_sys pin at ss is a scan lockup latch (2.563 ns); the
-earliest register or SRAM clock pin arrives at 2.606 ns.
+views and are estimates. The latest clk_sys pins at ss are five registers of channel B's transmit
+job (3.653 ns), behind three buffers that the ECO put on a clock net; the next arrives at 3.446 ns.
 
 .. list-table:: Insertion delay in ns (first, mean, last arrival)
    :header-rows: 1
@@ -95,26 +115,26 @@ earliest register or SRAM clock pin arrives at 2.606 ns.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - clk_sys
-     - 2.563, 2.793, 3.162
-     - 1.447, 1.572, 1.756
-     - 0.979, 1.063, 1.170
+     - 2.867, 3.086, 3.653
+     - 1.614, 1.724, 1.989
+     - 1.078, 1.164, 1.319
    * - clk_smp
-     - 2.575, 2.788, 2.895
-     - 1.491, 1.591, 1.656
-     - 1.012, 1.078, 1.128
+     - 2.744, 2.959, 3.109
+     - 1.572, 1.676, 1.767
+     - 1.064, 1.132, 1.191
    * - clk_ring
-     - 2.113, 2.192, 2.340
-     - 1.163, 1.221, 1.308
-     - 0.784, 0.825, 0.879
+     - 2.899, 2.972, 3.087
+     - 1.588, 1.640, 1.711
+     - 1.051, 1.091, 1.134
 
-Release 2.0 rebuilt the trees, of inverters alone, on its new placement, so every insertion delay
-moved against release 1.1, and a top matched to release 1.1 must be matched again.
+Release 2.1 rebuilt the trees on its new placement, so every insertion delay moved against
+release 2.0, and a top matched to release 2.0 must be matched again.
 
 The port budgets count from the mean arrival at the block's registers, which the Liberty views
 carry. A neighbour whose clock reaches its registers later than that mean takes the time from the
 block's input setup and output hold slack, and one whose clock is earlier from the input hold and
 output setup slack. The table gives the mismatch that each interface tolerates, from the sign-off's
-port-path slacks of run r24 (``scripts/port_mismatch.py``). The fast corner binds: the top's trees
+port-path slacks of run r25 (``scripts/port_mismatch.py``). The fast corner binds: the top's trees
 must match the block's mean arrival to within the ff column.
 
 .. list-table:: Tolerated mismatch of the neighbour's clock in ns (later, earlier)
@@ -125,21 +145,21 @@ must match the block's mean arrival to within the ff column.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - pass-through (clk_sys)
-     - 1.275, 2.005
-     - 0.545, 1.171
-     - 0.240, 0.865
+     - 1.191, 1.696
+     - 0.715, 1.016
+     - 0.357, 0.757
    * - AHB-Lite and interrupts (clk_sys)
-     - 0.565, 1.280
-     - 0.743, 0.673
-     - 0.455, 0.429
+     - 1.282, 0.701
+     - 1.051, 0.361
+     - 0.666, 0.215
    * - configuration ring (clk_ring)
-     - 1.850, 1.217
-     - 0.915, 0.608
-     - 0.561, 0.370
+     - 2.602, 0.762
+     - 1.361, 0.373
+     - 0.868, 0.219
    * - FlexRay transmitters (clk_smp)
-     - 1.727, 3.702
-     - 0.861, 5.305
-     - 0.535, 5.965
+     - 1.839, 2.181
+     - 0.935, 4.467
+     - 0.580, 5.462
 
 Resets and test
 ---------------
@@ -158,10 +178,10 @@ Supplies
 The block's supplies are ``VDD`` and ``VSS``, with pins on met5 at both ends of every met5 strap,
 where the top's grid joins it. The block routes signals on met1 to met4 and blocks all layers over
 its area in the abstract. The static drop inside the block counts against the top's budget, since
-the drops of the two levels add: fed at those pins, the block drops 0.155 % (2.80 mV) of the supply
-at 70.64 mW (sign-off of run r24, an estimate because the SRAM power rests on their typical views),
+the drops of the two levels add: fed at those pins, the block drops 0.156 % (2.80 mV) of the supply
+at 70.76 mW (sign-off of run r25, an estimate because the SRAM power rests on their typical views),
 which leaves the top the rest of the 3 % per rail.
 
 Scan chains enter and leave on the south edge. In shift mode clk_scan reaches the three trees
 through clock delay cells on the early muxes' test inputs, and the mean arrival at the registers
-is 5.406 ns at ss (sign-off of run r24); the tester's timing counts from it.
+is 6.338 ns at ss (sign-off of run r25); the tester's timing counts from it.
