@@ -7,65 +7,72 @@ AHB-Lite slave, a configuration ring node, a two-stage pass-through for the DMA 
 crosses the block, and eight SRAM macros. It runs clk_sys at 75 MHz and the FlexRay sample clock
 at 80 MHz at ss, 1.60 V, 100 C, in a functional and a scan-shift mode.
 
-![routed layout of release 2.0](doc/images/frcc_routed.png)
+![routed layout of release 2.1](doc/images/frcc_routed.png)
 
-Release 2.0 carries the duplicate filter's fix of release 1.2 in its RTL, and a layout flow whose
-repairs take only what the constraints' limits and the failing paths need (runs r19 and r20), with
-rows beside the outer banks' read ports, reset trees kept from the repairs and clock trees of
-inverters alone (run r23). It is **signed off**: `make signoff` from a clean clone of commit efdf14d,
-with the sign-off recording its figures (`--record`, since the layout moved them), gives SIGNOFF
-PASS frcc, every own check and the long bench runs pass, and `signoff/pending` is empty (run r24).
-`signoff run signoff/frcc.toml --release` on that build then gives SIGNOFF PASS frcc, 29 passed,
-with every recorded figure within 2 %.
+Release 2.1 mends six faults of release 2.0 (a payload length of 127, payload addresses past 2047,
+short ring bursts, the ring status bit, a stale transmit answer after a stop, and peer reset states
+used as data in the receiving domain) and is laid out again on release 2.0's outline (run r25).
+It is **signed off by the sign-off**: `make signoff` from a clean clone of commit 6bb18ec, with the
+sign-off recording its figures (`--record`, since the new layout moved them), gives SIGNOFF PASS
+frcc, 28 passed, and `signoff/pending` is empty. It is **not closed** against every own target: the
+own clock report misses at ss for clk_sys (3.653 ns against 3.5 ns, skew 0.785 ns against 0.6 ns)
+and clk_smp (3.109 ns against 3.0 ns). Every other own check and the long bench runs pass.
 
-Release 2.0, sign-off and own checks of run r24 (a clean clone of commit efdf14d):
+Release 2.1, sign-off and own checks of run r25 (the second clean clone, commit 6bb18ec; the flow
+of the commit that carries this README is the same):
 
-| target | limit | measured (r24) | by |
+| target | limit | measured (r25) | by |
 |---|---|---|---|
-| setup slack, func, ss / tt / ff | >= 0 | +0.233 / +2.839 / +4.041 ns (recovery at ss +1.071 ns) | sign-off |
-| setup slack, shift, ss / tt / ff | >= 0 | +9.369 / +15.828 / +16.897 ns | sign-off |
-| hold slack, func, ss / tt / ff | >= 0 | +0.425 / +0.204 / +0.087 ns | sign-off |
-| hold slack, shift, ss / tt / ff | >= 0 | +0.425 / +0.204 / +0.087 ns | sign-off |
-| hold buffers | < 8 % of standard-cell area | 1.79 % (1,323 cells, 8,159 um2) | own script |
-| insertion delay at ss, last register | <= 3.5 ns clk_sys, 3.0 ns clk_smp | clk_sys 3.162 ns, clk_smp 2.895 ns (estimate) | own script |
-| skew per domain with SRAM clock pins, ss | <= 0.6 ns | 0.600 clk_sys (0.556 without the scan lockup latch that arrives first), 0.320 clk_smp, 0.227 clk_ring (estimate) | own script |
-| register clock slew, tt | <= 150 ps | 112.1 ps | sign-off |
-| port registers around their mean | 0.5 ns clk_sys and clk_smp, 1.2 ns clk_ring and clk_scan | 0.117 ns clk_sys, 0.085 ns clk_smp, 0.402 ns clk_scan at ss | sign-off |
-| slew and load | Liberty and 0.75 ns | every pin within; the FIFO read data pins reach 21.2 fF of 27.56 fF | sign-off |
-| die | <= 3.175 mm2 | 2192.36 x 1444.32 um, 3.166 mm2 (release 1.1: 3.172 mm2) | sign-off |
-| utilization | 45 % within half a point | 45.1 % (0.4561 mm2 of cells) | own script |
-| standard-cell area by class | | repair buffers 41,381 um2 (release 1.1: 52,818), runs/r24 | own script |
-| static IR drop per rail | <= 3 % | 0.155 % (2.80 mV) at 70.64 mW (estimate) | sign-off |
+| setup slack, func, ss / tt / ff | >= 0 | +0.093 / +2.753 / +3.951 ns (recovery at ss +0.689 ns) | sign-off |
+| setup slack, shift, ss / tt / ff | >= 0 | +12.464 / +15.643 / +16.794 ns | sign-off |
+| hold slack, func, ss / tt / ff | >= 0 | +0.465 / +0.199 / +0.097 ns | sign-off |
+| hold slack, shift, ss / tt / ff | >= 0 | +0.220 / +0.135 / +0.097 ns | sign-off |
+| hold buffers | < 8 % of standard-cell area | 2.83 % (1,782 cells, 13,043 um2) | own script |
+| insertion delay at ss, last register | <= 3.5 ns clk_sys, 3.0 ns clk_smp | **clk_sys 3.653 ns, clk_smp 3.109 ns: both missed** (estimate) | own script |
+| skew per domain with SRAM clock pins, ss | <= 0.6 ns | **0.785 clk_sys: missed**, 0.365 clk_smp, 0.188 clk_ring (estimate) | own script |
+| register clock slew, tt | <= 150 ps | 111.8 ps | sign-off |
+| port registers around their mean | 0.5 ns clk_sys and clk_smp, 1.2 ns clk_ring and clk_scan | 0.169 ns clk_sys, 0.082 ns clk_smp, 0.248 ns clk_scan at ss | sign-off |
+| slew and load | Liberty and 0.75 ns | every pin within; a lookup read data pin reaches 20.08 fF of 27.56 fF | sign-off |
+| die | <= 3.175 mm2 | 2192.36 x 1444.32 um, 3.166 mm2 | sign-off |
+| utilization | 45 % within half a point | 45.5 % (0.4602 mm2 of cells) | own script |
+| static IR drop per rail | <= 3 % | 0.156 % (2.80 mV) at 70.76 mW (estimate) | sign-off |
 | DRC and LVS | clean | DRC clean, LVS clean (SRAMs as black boxes) | sign-off |
-| handler and channel cycles per word | <= 2.0, <= 320 | 1.423, 254.7 | testbench workload |
-| mutants caught, coverage | 85 % of 30 and 70 % of 20; 90 % lines and branches | 27 of 30 and 18 of 20; 97.13 % lines, 95.93 % branches | sign-off |
-| equivalence with the RTL | every register | 7,697 registers | sign-off |
+| handler and channel cycles per word | <= 2.0, <= 320 | 1.42, 254.7 | testbench workload |
+| mutants caught, coverage | 85 % of 30 and 70 % of 20; 90 % lines and branches | 27 of 30 and 18 of 20; 96.95 % lines, 95.87 % branches | sign-off |
+| equivalence with the RTL | every register | 7,768 registers | sign-off |
 
 Figures that rest on the SRAMs' typical-only timing views (paths through the macros, clock arrivals
 at their pins, macro power and the IR drop) are estimates.
 
 ## What is closed and what is open
 
-Closed by the sign-off of run r24: the testbench with the `duplicates` run, gate-level simulation,
-coverage and mutants; equivalence, the RTL comparison, structure and crossings; setup, hold,
-recovery, removal and pulse width in both modes at every corner; the clocks; slew, load and fanout;
-placement, routing, antennas, the supply grid, power and IR drop; DRC and LVS; the throughput goals
-and the die limit. Closed by the own checks of the same run: scan shift through all eight chains,
-four-state reset, the clock report (insertion and skew of every clock at every corner), hold-buffer
-area, hold by endpoint class in both modes at every corner, and utilization. The alias runs at 2048
-and 4096 cycles pass in `make long-runs`, and the host write case fails on its bad copy as it must.
-`signoff/pending` is empty.
+Closed by the sign-off of run r25: the testbench (with the `regressions` run, which fails each of
+the five functional faults on release 2.0's RTL), gate-level simulation, coverage and mutants;
+equivalence, the RTL comparison, structure and crossings (with the narrowed crossing exceptions
+and three-stage toggle synchronizers); setup, hold, recovery, removal and pulse width in both
+modes at every corner; the clocks; slew, load and fanout; placement, routing, antennas, the supply
+grid, power and IR drop; DRC and LVS; the throughput goals and the die limit. Closed by the own
+checks of the same run: scan shift through all eight chains, four-state reset, hold-buffer area,
+hold by endpoint class in both modes at every corner, and utilization. The alias runs at 2048 and
+4096 cycles pass in `make long-runs`, and the host write case fails on its bad copy as it must.
 
-Known weaknesses that stand:
+Open:
 
-- clk_sys's skew at ss is at its limit (0.600 ns), set by a scan lockup latch whose clock arrives
-  first; clk_smp's insertion at ss keeps 0.105 ns under its limit. The trees are the best of eight
-  candidates of the tree builder, and no trial on an outline a few rows taller or shorter was run to
-  show that they hold (runs/r23 and r24). Trunks of inverters laid out by script came no earlier than
-  the builder's own trees (runs/r23, trial c).
-- 24 port 1 address and select pins of the banks face the north core edge, 31 to 107 um from the
-  nearest rows (review finding F14); they meet their timing and load limits.
-- The placement of the pass-through's two stages is left to the placer, and five mutants survive,
+- The own clock report at ss: clk_sys's last registers (five of channel B's transmit job) arrive
+  at 3.653 ns behind three buffers that the ECO's slew rounds put on a clock net, so the skew is
+  0.785 ns; without them the last clk_sys pin is at 3.446 ns. clk_smp's whole tree is late (2.744
+  to 3.109 ns), and the tree choice found no candidate under 3.0 ns on this placement. A flow
+  change that keeps the ECO's buffers off clock nets (fb2fa71) was signed off from a clean clone
+  and failed electrical on a lookup read data pin (29.37 fF of 27.56 fF); it was reverted
+  (runs/r25).
+- The least action points in the specification rest on a bound from the handler's arbitration
+  rules (53 microticks); the testbench's heaviest traffic reached 40.
+- The reference model still raises an error for a payload address from 1536 up, where the design
+  reads zero; no bench run compares with the model there.
+- A fault of the reset-state crossings cannot be shown in simulation; the `reset_wait` case checks
+  the port behaviour of the reset tables and passes on release 2.0's RTL as well.
+- 24 port 1 address and select pins of the banks face the north core edge (review finding F14),
+  the placement of the pass-through's two stages is left to the placer, and five mutants survive,
   argued equivalent in the review table.
 
 ## Releases
@@ -77,7 +84,8 @@ The landed repository carries no tags; each release is named by its commit.
 | 1.0 | b2a832f (layout flow of 1207652) | r12 | SIGNOFF PASS, 29 passed; three own targets in `signoff/pending` | `git checkout b2a832f`, then `make signoff` |
 | 1.1 | fa7365b | r16 | SIGNOFF PASS, 29 passed; every own check passes; `signoff/pending` empty | `git checkout fa7365b`, then `make signoff` (53 minutes); rebuilt again beside run r21 (final DEF sha256 starting ac5b3a7b) |
 | 1.2 | 991b133 | r18 | SIGNOFF PASS frcc_eco, 29 passed, and 30 with `--release`; not signed off as a release (utilization 45.8 %) | `git checkout 991b133`, then `make signoff`, which builds release 1.1 and then the functional ECO |
-| 2.0 | efdf14d (layout flow), with the documents and recorded figures of the commit that carries this table | r24 | SIGNOFF PASS, 28 passed (clean clone of efdf14d, with `--record`), and 29 with `--release`; every own check passes; `signoff/pending` empty | `make signoff` at cee6c18, which carries the recorded figures, or any later commit (final DEF sha256 starting f45d50fb, 70 minutes) |
+| 2.0 | efdf14d (layout flow), with the documents and recorded figures of the commit that carries this table | r24 | SIGNOFF PASS, 28 passed (clean clone of efdf14d, with `--record`), and 29 with `--release`; every own check passes; `signoff/pending` empty | `git checkout dedefd7`, then `make signoff` (final DEF sha256 starting f45d50fb, 70 minutes) |
+| 2.1 | 6bb18ec (layout flow), with the documents and recorded figures of the commit that carries this table | r25 | SIGNOFF PASS, 28 passed (clean clone of 6bb18ec, with `--record`); own clock report missed for clk_sys and clk_smp at ss; `signoff/pending` empty | `make signoff` at the commit that carries this table, whose flow is that of 6bb18ec (the second clone's final DEF has sha256 starting aa65b196; 41 minutes) |
 
 The release criteria of 1.1 and 1.2 and the history of the functional ECO are in runs/r16, r17 and
 r18.
