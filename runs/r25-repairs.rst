@@ -185,6 +185,11 @@ against 0.6 ns) and clk_smp (3.109 ns against 3.0 ns), as above; both are open. 
 clk_sys failed the sign-off on another pin and was reverted, and no fix for clk_smp's tree was
 tried. The least action points in the specification rest on a bound from the arbitration rules;
 the testbench's heaviest traffic reached 40 of its 53 microticks. The reference model still
-raises an error for a payload address from 1536 up instead of reading zero. The clean clone's run
-of ``signoff --release`` on the second clone's build and the CI rehearsal are recorded in the
-README.
+raises an error for a payload address from 1536 up instead of reading zero. With the figures recorded, ``signoff run signoff/frcc.toml --release`` on the second clone's
+build (``--out build/signoff/release``) gave::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS frcc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+CI passed from a clean clone of 98035f3 with an empty HOME in 713 s. A plain ``make signoff`` at a
+commit that carries the recorded figures was not run again from a clean clone.

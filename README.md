@@ -14,7 +14,8 @@ short ring bursts, the ring status bit, a stale transmit answer after a stop, an
 used as data in the receiving domain) and is laid out again on release 2.0's outline (run r25).
 It is **signed off by the sign-off**: `make signoff` from a clean clone of commit 6bb18ec, with the
 sign-off recording its figures (`--record`, since the new layout moved them), gives SIGNOFF PASS
-frcc, 28 passed, and `signoff/pending` is empty. It is **not closed** against every own target: the
+frcc, 28 passed, and `signoff/pending` is empty; `signoff run signoff/frcc.toml --release` on that
+build then gives SIGNOFF PASS frcc, 29 passed, with every recorded figure within its tolerance. It is **not closed** against every own target: the
 own clock report misses at ss for clk_sys (3.653 ns against 3.5 ns, skew 0.785 ns against 0.6 ns)
 and clk_smp (3.109 ns against 3.0 ns). Every other own check and the long bench runs pass.
 
@@ -85,14 +86,14 @@ The landed repository carries no tags; each release is named by its commit.
 | 1.1 | fa7365b | r16 | SIGNOFF PASS, 29 passed; every own check passes; `signoff/pending` empty | `git checkout fa7365b`, then `make signoff` (53 minutes); rebuilt again beside run r21 (final DEF sha256 starting ac5b3a7b) |
 | 1.2 | 991b133 | r18 | SIGNOFF PASS frcc_eco, 29 passed, and 30 with `--release`; not signed off as a release (utilization 45.8 %) | `git checkout 991b133`, then `make signoff`, which builds release 1.1 and then the functional ECO |
 | 2.0 | efdf14d (layout flow), with the documents and recorded figures of the commit that carries this table | r24 | SIGNOFF PASS, 28 passed (clean clone of efdf14d, with `--record`), and 29 with `--release`; every own check passes; `signoff/pending` empty | `git checkout dedefd7`, then `make signoff` (final DEF sha256 starting f45d50fb, 70 minutes) |
-| 2.1 | 6bb18ec (layout flow), with the documents and recorded figures of the commit that carries this table | r25 | SIGNOFF PASS, 28 passed (clean clone of 6bb18ec, with `--record`); own clock report missed for clk_sys and clk_smp at ss; `signoff/pending` empty | `make signoff` at the commit that carries this table, whose flow is that of 6bb18ec (the second clone's final DEF has sha256 starting aa65b196; 41 minutes) |
+| 2.1 | 6bb18ec (layout flow), with the documents and recorded figures of the commit that carries this table | r25 | SIGNOFF PASS, 28 passed (clean clone of 6bb18ec, with `--record`), and 29 with `--release`; own clock report missed for clk_sys and clk_smp at ss; `signoff/pending` empty | `make signoff` at the commit that carries this table, whose flow is that of 6bb18ec (the second clone's final DEF has sha256 starting aa65b196; 41 minutes) |
 
 The release criteria of 1.1 and 1.2 and the history of the functional ECO are in runs/r16, r17 and
 r18.
 
 ## Using the repository
 
-The test command is `make ci` (`.ci/run` installs what it needs and calls it; 1,071 s from a clean clone with an empty HOME at commit efdf14d, with the sign-off's checks on 8 cores). It runs the
+The test command is `make ci` (`.ci/run` installs what it needs and calls it; 713 s from a clean clone with an empty HOME at commit 98035f3, whose files differ from this commit's only in the documents and recorded figures, with the sign-off's checks on 8 cores). It runs the
 sign-off's lock, design, bench, coverage and mutant checks, the flow through placement,
 equivalence of the placed netlist with the RTL, the early sign-off on the placed design, the
 floorplan check, the scan shift simulation, the four-state reset simulation, and the long bench runs
