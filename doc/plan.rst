@@ -365,12 +365,13 @@ The engine issues the request 4 microticks after the slot start (the macrotick t
 static slot or the minislot), and the answer must reach the encoder before the action point. The
 answer takes longest when both channels request in one slot, each buffer is reached through a
 link, and both receive jobs and the host are served between the four header reads: three clk_sys
-cycles to synchronize the request, at most 46 clk_sys cycles until the answer word toggles back,
-and three clk_smp cycles to synchronize it, 53 microticks in all. With each macrotick counted one
-microtick short for the rate correction, the least action points are therefore
+cycles to synchronize the request and at most 46 clk_sys cycles until the answer word toggles back
+(49 cycles of 13.33 ns, 52.3 microticks), and three clk_smp cycles to synchronize it. The answer
+can thus arrive 4 + 52.3 + 3 = 59.3 microticks after the slot start. With each macrotick counted
+one microtick short for the rate correction, the least action points are therefore
 
-- ``action_point_offset * (micro_per_macro - 1)`` of at least 53 microticks, and
-- ``minislot_action_point * (micro_per_macro - 1)`` of at least 53 microticks,
+- ``action_point_offset * (micro_per_macro - 1)`` of at least 60 microticks, and
+- ``minislot_action_point * (micro_per_macro - 1)`` of at least 60 microticks,
 
 which is 2 macroticks at 40 microticks a macrotick. The bound comes from the handler's arbitration
 rules. The testbench's heaviest traffic needed 40 microticks, and 26 are enough when the message
