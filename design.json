@@ -6,6 +6,7 @@
     "rtl/clock_gate.sv",
     "rtl/reset_sync.sv",
     "rtl/sync_bit.sv",
+    "rtl/reset_link.sv",
     "rtl/sram_512x32.sv",
     "rtl/sram_1024x8.sv",
     "rtl/sram_256x32.sv",

@@ -116,15 +116,14 @@ set_max_delay 12.5 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
 # crossing endpoints
-# every crossing ends in the first stage of a synchronizer (handshake toggles and Gray pointer
-# bits), at the clear pins of a reset synchronizer (the peer reset states) or in a held word,
-# which its handshake keeps stable from three destination cycles before the load until the
-# acknowledge returns. Synchronizer stages have no input from their own clock. The held words are
-# named by destination clock, since their load enables are timed paths of that clock. Any other
-# path between these clocks is timed as a synchronous one, so a crossing outside these schemes
-# fails timing.
-set sync_first_stages [concat [get_pins {*.u_req_sync.stage1*/D *.u_ack_sync.stage1*/D *.g_sync*.u_sync.stage1*/D}] \
-  [get_pins {u_rstsync_*_to_*.stage*/RESET_B}]]
+# every crossing ends in the first stage of a synchronizer (handshake toggles, Gray pointer bits and
+# the levels of the reset links) or in a held word, which its handshake keeps stable from three
+# destination cycles before the load until the acknowledge returns. Synchronizer stages have no
+# input from their own clock. The held words are named by destination clock, since their load
+# enables are timed paths of that clock. Any other path between these clocks is timed as a
+# synchronous one, so a crossing outside these schemes fails timing.
+set sync_first_stages [get_pins {*.u_req_sync.stage1*/D *.u_ack_sync.stage1*/D *.g_sync*.u_sync.stage1*/D
+  u_link_*.u_up_sync.stage1/D u_link_*.u_sees_sync.stage1/D}]
 set held_words_smp [get_pins {g_channel*.u_txw_cdc.dst_data*/D u_cmd_cdc.dst_data*/D u_cfg_cdc.dst_data*/D}]
 set held_words_sys [get_pins {g_channel*.u_txev_cdc.dst_data*/D u_resp_cdc.dst_data*/D u_status_cdc.u_word.dst_data*/D}]
 
@@ -136,7 +135,7 @@ set_false_path -hold -from [get_clocks clk_sys] -to [concat $sync_first_stages $
 set_false_path -hold -from [get_clocks clk_smp] -to [concat $sync_first_stages $held_words_sys]
 
 # clk_ring and clk_smp crossings
-# the configuration handshake and the reset states, bounded by the faster clock's period
+# the configuration handshake and the reset link, bounded by the faster clock's period
 set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_ring] -to [concat $sync_first_stages $held_words_smp]
 set_false_path -hold -from [get_clocks clk_ring] -to [concat $sync_first_stages $held_words_smp]
 
@@ -149,10 +148,3 @@ if {[llength $lockup_latches] > 0} {
   set_max_delay 12.5 -ignore_clock_latency -from $lockup_latches
   set_false_path -hold -from $lockup_latches
 }
-
-# resets into clk_smp
-# rst_sys_n and rst_ring_n reach clk_smp only at the clear pins of a reset synchronizer, and their port
-# budgets count inside the bound, so each gets one sample period on top of its budget. The pins are
-# named, so that these bounds take precedence over the clock-to-pin crossing bounds above.
-set_max_delay 19.2 -ignore_clock_latency -from [get_ports rst_sys_n] -to [get_pins {u_rstsync_sys_to_smp.stage*/RESET_B}]
-set_max_delay 28.5 -ignore_clock_latency -from [get_ports rst_ring_n] -to [get_pins {u_rstsync_ring_to_smp.stage*/RESET_B}]

@@ -802,13 +802,18 @@ Both modes' constraints put it on the SRAM clock pins as extra hold uncertainty,
 corner that sign-off names. The layout times every corner at once and repairs against the largest
 margin, 0.07 ns, at all of them.
 
-Each domain's reset state is synchronized into the others. In each receiving domain a
-``reset_sync`` instance catches a reset of any length and holds it for two cycles after its
-release, and its output feeds only a two-stage ``sync_bit``, which gives the logic the peer state
-on both edges of the receiving clock. Every crossing clears its toggles on both sides while
-either side is in reset or its peer state is low. The handshake toggles and the receive FIFO's
-Gray pointers pass three stages, one more than the peer state, so that a reset of the other side
-is seen no later than the toggles that it clears. The owner of a state
+Each domain's reset state is synchronized into the others. The two pairs of domains that exchange
+words (clk_sys and clk_smp, clk_smp and clk_ring) are joined by a ``reset_link`` on each side. A
+side's ``up`` level is cleared by its own reset and reaches the peer through a two-stage
+``sync_bit``, whose output (``sees``) gives the peer's logic the state on both edges of its clock.
+``sees`` returns through a second two-stage synchronizer, which resets high, and ``up`` is set
+only once this echo has been seen low. After a reset of any length, a side therefore comes up only
+when the peer has seen it down, whatever the ratio of the two clocks. The link is live on a side
+while its ``up``, its ``sees`` and the echo are all high. Every crossing clears its toggles on a
+side while that side is in reset or its link is not live, and moves words only while the link is
+live, so both sides start again from cleared toggles before either takes a word. The handshake
+toggles and the receive FIFO's Gray pointers pass three stages, one more than the link levels, so
+that a reset of the other side is seen no later than the toggles that it clears. The owner of a state
 (the engine for the protocol status) sends it again when the reset ends. In ``scan_mode`` the
 tester drives every reset directly, and ``scan_mode`` changes only while all three resets are
 asserted.

@@ -69,11 +69,9 @@ modes = ["func"]
 reason = "rst_smp_n is released asynchronously and reaches the clk_smp logic only through its reset synchronizer"
 
 [[crossing]]
-scheme = "reset"
-from = ["rst_sys_n", "rst_ring_n", "u_rstsync_smp.stage2"]
-to = ["u_rstsync_*_to_*.stage*"]
-modes = ["func"]
-reason = "each domain's reset state is caught by a reset synchronizer in each other domain, whose output feeds only a two-stage synchronizer that hands it to the logic as data"
+scheme = "synchroniser"
+from = ["u_link_*.up", "u_link_*.u_up_sync.stage2"]
+reason = "levels of the reset links between clk_sys, clk_smp and clk_ring, each taken through a two-stage synchronizer and used as data on both edges"
 
 # macro power for the drop
 # each macro counts 5 mW; the workload run of r03 already charges each one through its Liberty
