@@ -123,7 +123,7 @@ set_false_path -hold -from $async_inputs
 # enables are timed paths of that clock. Any other path between these clocks is timed as a
 # synchronous one, so a crossing outside these schemes fails timing.
 set sync_first_stages [get_pins {*.u_req_sync.stage1*/D *.u_ack_sync.stage1*/D *.g_sync*.u_sync.stage1*/D
-  u_link_*.u_up_sync.stage1/D u_link_*.u_sees_sync.stage1/D}]
+  u_link_*.u_up_sync.stage1*/D u_link_*.u_sees_sync.stage1*/D}]
 set held_words_smp [get_pins {g_channel*.u_txw_cdc.dst_data*/D u_cmd_cdc.dst_data*/D u_cfg_cdc.dst_data*/D}]
 set held_words_sys [get_pins {g_channel*.u_txev_cdc.dst_data*/D u_resp_cdc.dst_data*/D u_status_cdc.u_word.dst_data*/D}]
 
