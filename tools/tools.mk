@@ -9,6 +9,10 @@ export CTS_SLEW_OPTION := -max_slew
 # how the layout tool switches between its own wire estimates and the platform's (flow/clock_tree.tcl)
 export ESTIMATE_HOOK := tools/estimates.tcl
 export PLACEMENT_REPORTS := tools/placement_reports.tcl
+# the layout tool's option that builds the clock trees for latency and skew alone, without the data
+# paths in view; with them in view its trees came 0.4 ns later at ss for clk_smp on average over the eight
+# candidates of one placement, and none under 3.2 ns (run r26)
+export CTS_TREE_OPTIONS := -no_timing
 # the layout tool's option that keeps setup repair to the cells of failing paths; without it the
 # tool sizes every cell with spare slack too (5,887 cells on release 1.1's placement)
 export SETUP_REPAIR_SCOPE := -few_cells
