@@ -55,6 +55,7 @@ set tree_options [list -max_skew $::env(CTS_MAX_SKEW) -buf_list $::env(CTS_BUFFE
 if {$::env(CTS_SLEW_OPTION) ne ""} {
   lappend tree_options $::env(CTS_SLEW_OPTION) $sink_slew
 }
+lappend tree_options {*}$::env(CTS_TREE_OPTIONS)
 clock_tree_synthesis {*}$tree_options
 
 # the cells on the clock paths of the latest registers are made stronger, judged on estimates that time
