@@ -56,6 +56,19 @@ proc extract_slow {file} {
 
 # the mode inputs are constant in every mode, which hides the slew of their nets from the timer, and
 # sign-off counts it, so their case analysis is lifted for the check
+proc capacitance_violators {} {
+  with_output_to_variable capacitance_report {
+    report_check_types -max_capacitance -violators
+  }
+  set violators {}
+  foreach line [split $capacitance_report "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      lappend violators $pin_name
+    }
+  }
+  return [lsort -unique $violators]
+}
+
 proc slew_violators {limit} {
   foreach mode {func shift} {
     set_mode $mode
@@ -117,6 +130,25 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     set net [get_nets -of_objects [get_pins $pin_name]]
     if {$net ne ""} {
       lappend eco_nets [get_full_name $net]
+    }
+  }
+
+  # nets over their load limit on the extraction, and every net that a macro drives, since the read data
+  # pins have the tightest limits and the repair takes them to the margin (run r25, third clone: a
+  # lookup's dout0 carried 29.37 fF against 27.56 fF after the rounds had rerouted its net)
+  foreach pin_name [capacitance_violators] {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    if {$net ne ""} {
+      lappend eco_nets [get_full_name $net]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend eco_nets [[$iterm getNet] getName]
+        }
+      }
     }
   }
   set eco_nets [lsort -unique $eco_nets]
@@ -197,6 +229,19 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     if {[[$load getNet] isDoNotTouch]} {
       dict lappend kept_loads [[$load getNet] getName] $pin_name
       continue
+    }
+
+    # a buffer on a clock tree's net adds its delay to every register below, so the net's driver is
+    # made stronger instead while it can be (run r25: three buf_4 under one clk_sys gate took its
+    # registers to 3.653 ns at ss, past the 3.5 ns insertion limit)
+    if {[[$load getNet] getSigType] eq "CLOCK"} {
+      set driver_inst [$driver getInst]
+      set stronger [strongest_clock_cell [[$driver_inst getMaster] getName]]
+      if {$stronger ne ""} {
+        $driver_inst swapMaster [[ord::get_db] findMaster $stronger]
+        incr clock_drivers
+        continue
+      }
     }
     lassign [$load getAvgXY] found load_x load_y
     lassign [$driver getAvgXY] found driver_x driver_y
@@ -332,6 +377,8 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 extract_slow $reports/$::env(ECO_OUTPUT)_slow_final.spef
 set left [slew_violators $::env(MAX_TRANSITION)]
 puts $summary "pins over the slew limit after the rounds [llength $left] $left"
+set left [capacitance_violators]
+puts $summary "pins over their load limit after the rounds [llength $left] $left"
 close $summary
 if {$violations > 0} {
   error "eco: $violations router violations"
