@@ -47,7 +47,10 @@ set_dont_touch [get_cells {u_clkmux_sys.u_cell u_clkmux_smp.u_cell u_clkmux_ring
 set_dont_touch [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
 set_dont_touch [get_cells -filter "ref_name =~ sky130_sram_*"]
 
-synthesize -stages $out/stages
+# the longest search: on the RTL of release 2.2 it gave 1.3 % less cell area than the default effort
+# (0.3110 against 0.3152 mm2) and a worst slack of -2.10 ns at ss against -2.37 ns; the default's area
+# took the routed layout to 45.6 % utilization, over the 45.5 % bound (run r26)
+synthesize -effort max -stages $out/stages
 write_netlist $out/frcc.v
 write_hints $out/hints
 
