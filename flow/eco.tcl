@@ -226,22 +226,30 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     if {$load eq "NULL" || [$load isOutputSignal] || [set driver [[$load getNet] getFirstOutput]] eq "NULL"} {
       continue
     }
-    if {[[$load getNet] isDoNotTouch]} {
-      dict lappend kept_loads [[$load getNet] getName] $pin_name
-      continue
-    }
 
     # a buffer on a clock tree's net adds its delay to every register below, so the net's driver is
-    # made stronger instead while it can be (run r25: three buf_4 under one clk_sys gate took its
-    # registers to 3.653 ns at ss, past the 3.5 ns insertion limit)
+    # made stronger instead while it can be, and a net whose driver is the strongest keeps its pins
+    # between the margin and the limit (run r25: three buf_4 under one clk_sys gate took its registers
+    # to 3.653 ns at ss; run r26: a buf_16 on a kept trunk net took clk_sys's skew to 0.657 ns)
     if {[[$load getNet] getSigType] eq "CLOCK"} {
       set driver_inst [$driver getInst]
       set stronger [strongest_clock_cell [[$driver_inst getMaster] getName]]
       if {$stronger ne ""} {
+        set kept [$driver_inst isDoNotTouch]
+        $driver_inst setDoNotTouch 0
         $driver_inst swapMaster [[ord::get_db] findMaster $stronger]
+        $driver_inst setDoNotTouch $kept
         incr clock_drivers
         continue
       }
+      set pin [get_pins $pin_name]
+      if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $::env(MAX_TRANSITION)} {
+        continue
+      }
+    }
+    if {[[$load getNet] isDoNotTouch]} {
+      dict lappend kept_loads [[$load getNet] getName] $pin_name
+      continue
     }
     lassign [$load getAvgXY] found load_x load_y
     lassign [$driver getAvgXY] found driver_x driver_y
@@ -365,7 +373,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     release_unlisted_contacts $blockages
   }
   set violations [expr {$violations + $round_violations}]
-  puts $summary "round $round: setup [format %.3f $setup_before] to [format %.3f $setup_after] ns, diodes added $diodes, nets repaired for slew [llength $repaired_nets],\
+  puts $summary "round $round: setup [format %.3f $setup_before] to [format %.3f $setup_after] ns, diodes added $diodes, nets repaired for slew and load [llength $repaired_nets],\
     kept nets' drivers made stronger $kept_drivers, clock drivers made stronger $clock_drivers, buffers halfway $halfway, cells new, resized or moved $changed, nets routed again [dict size $touched],\
     router violations $round_violations"
   if {$changed == 0} {
