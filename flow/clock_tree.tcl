@@ -70,6 +70,8 @@ if {$::env(ESTIMATE_HOOK) ne ""} {
 use_platform_estimates
 estimate_wires
 strengthen_latest_branches $::env(CTS_STRENGTHEN_CLOCKS) $::env(CTS_STRENGTHEN_ROUNDS) estimate_wires
+pad_early_sinks $::env(CTS_PAD_CLOCKS) $::env(CTS_PAD_SKEW) $::env(CTS_PAD_CELL) $::env(CTS_PAD_ROUNDS) $::env(CTS_PAD_MOST) \
+  estimate_wires
 use_tool_estimates
 
 # port budgets count from the built trees, so both modes are read with the tree in place

@@ -144,6 +144,17 @@ export CTS_SKEW_LIMIT := 0.55
 # the clocks whose latest branches get stronger cells after the tree is built, and the most rounds
 export CTS_STRENGTHEN_CLOCKS := clk_smp clk_sys
 export CTS_STRENGTHEN_ROUNDS := 12
+# clock pins more than CTS_PAD_SKEW before their clock's latest pin on the same estimates get a clock buffer
+# ahead of them, up to CTS_PAD_MOST pins: on the placement of run r26 two registers and two SRAM clock pins
+# came 0.1 to 0.2 ns before the rest of clk_sys and set its skew at 0.53 ns by the tree choice, 0.40 ns once
+# padded, and the routes and the ECO added up to 0.26 ns to the skew that the tree choice read (run r26,
+# working layout). clk_smp's early pins are whole subtrees (313 on that placement), which padding would
+# only make later.
+export CTS_PAD_CLOCKS := clk_sys
+export CTS_PAD_SKEW := 0.40
+export CTS_PAD_CELL := sky130_fd_sc_hd__clkbuf_2
+export CTS_PAD_ROUNDS := 2
+export CTS_PAD_MOST := 16
 # an inverter is one stage where a buffer is two, so the trees are built of inverters alone; with
 # buffers as well the builder put two-stage cells at most levels, and on the placement of run r23 its
 # trees came 0.2 to 0.5 ns later at ss, with the latest register of clk_smp at 3.01 ns by the sign-off's
@@ -229,7 +240,7 @@ REPAIR_SETTINGS := PLACE_SIGNAL_WIRE_RC SETUP_REPAIR_SCOPE SLEW_MARGIN CAP_MARGI
   MAX_ROUTING_LAYER DONT_USE_CELLS TAP_CELL_NAME ENDCAP_CELL_NAME CLOCK_PORTS CLOCK_MUX_CELL TIE_CELL TIE_SEPARATION MAX_WIRE_LENGTH
 SCENE_SETTINGS := CORNERS CELL_LIB_DIR MACRO_LIB_FILES MODE_SDC_FILES
 CLOCK_TREE_SETTINGS := PLACE_SIGNAL_WIRE_RC CLOCK_PORTS MODE_PORTS PORT_BUFFER_CELL CTS_MAX_SKEW CTS_CANDIDATES CTS_CANDIDATE_THREADS CTS_CANDIDATE_JOBS \
-  CTS_AIMS CTS_TYPICAL_SLEW_LIMIT CTS_SKEW_LIMIT CTS_STRENGTHEN_CLOCKS CTS_STRENGTHEN_ROUNDS ESTIMATE_HOOK CTS_SLEW_OPTION CTS_TREE_OPTIONS CTS_BUFFERS SCAN_TREE_DELAY_CELL \
+  CTS_AIMS CTS_TYPICAL_SLEW_LIMIT CTS_SKEW_LIMIT CTS_STRENGTHEN_CLOCKS CTS_STRENGTHEN_ROUNDS CTS_PAD_CLOCKS CTS_PAD_SKEW CTS_PAD_CELL CTS_PAD_ROUNDS CTS_PAD_MOST ESTIMATE_HOOK CTS_SLEW_OPTION CTS_TREE_OPTIONS CTS_BUFFERS SCAN_TREE_DELAY_CELL \
   CLOCK_TRUNKS CLOCK_TRUNK_CELL CLOCK_TRUNK_REACH CLOCK_TRUNK_GATE_LOADS CLOCK_TRUNK_GATE_TAPS \
   SCAN_TREE_DELAY_CELLS SCAN_TREE_TOLERANCE HOLD_SLACK_MARGIN \
   HOLD_BUFFER_PERCENT HOLD_BUFFER_PREFIX SETUP_SLACK_MARGIN SETUP_REPAIR_SCOPE TNS_END_PERCENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER \

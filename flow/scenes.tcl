@@ -179,6 +179,40 @@ proc balance_test_clock {prefix estimate} {
   return $index
 }
 
+# clock pins that arrive more than the skew aim before their clock's latest pin get a clock buffer ahead of
+# them, in rounds, so that a few early registers or macro pins do not set the skew of the whole tree; more
+# than the most pins are a spread of the tree itself, and are left as they are
+proc pad_early_sinks {clocks skew cell rounds most estimate} {
+  set index 0
+  foreach clock $clocks {
+    for {set round 0} {$round < $rounds} {incr round} {
+      lassign [latest_clock_pin $clock] latest latest_pin
+      set early {}
+      foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        if {[lsearch -exact [get_full_name [get_property $pin clocks]] $clock] < 0} {
+          continue
+        }
+        if {[get_property $pin arrival_max_rise] < $latest - $skew} {
+          lappend early [get_full_name $pin]
+        }
+      }
+      puts "clock padding: $clock round $round, latest [format %.3f $latest] ns, [llength $early] pins before\
+        [format %.3f [expr {$latest - $skew}]] ns"
+      if {![llength $early] || [llength $early] > $most} {
+        break
+      }
+      foreach pin_name $early {
+        insert_buffer -buffer_cell $cell -load_pins [list $pin_name] -buffer_name clock_pad_$index \
+          -net_name clock_pad_net_$index
+        incr index
+      }
+      detailed_placement
+      {*}$estimate
+    }
+  }
+  return $index
+}
+
 # the latest register of a clock, by its late arrival over the scenes in place
 proc latest_clock_pin {clock} {
   set latest -1e9
