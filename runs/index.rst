@@ -225,3 +225,12 @@ commands and what followed from it.
      - 0
      - clean
      - 0.460
+   * - `r26 <r26-reset-links.rst>`_
+     - working layouts A and B; clean clone of 5172196 (flow of e8d4403)
+     - reset links and their bench case, tree trials, clean checkout to GDS, whole sign-off with ``--record`` (PASS), release 2.2
+     - +0.140 (recovery +1.619)
+     - 0.00
+     - +0.084 (ff)
+     - 0
+     - clean
+     - 0.460

@@ -3,19 +3,19 @@ frcc,bench_channel_cycles_per_word,254.7
 frcc,bench_handler_cycles_per_word,1.42
 frcc,bench_workload_end_ns,1.5409e+06
 frcc,bench_workload_start_ns,967900
-frcc,cell_area_um2,443958
+frcc,cell_area_um2,443786
 frcc,core_area_um2,3.08997e+06
 frcc,die_area_um2,3.16647e+06
-frcc,excepted_endpoints,886
-frcc,exceptions,17
-frcc,hold_slack_ns,0.097383
-frcc,max_delays_ns,60.2
+frcc,excepted_endpoints,870
+frcc,exceptions,15
+frcc,hold_slack_ns,0.084123
+frcc,max_delays_ns,12.5
 frcc,period_ns,13.333
-frcc,power_mw,70.7639
-frcc,setup_slack_ns,0.092585
-frcc,synth_cells,29762
-frcc,timed_endpoints,38443
-frcc,wire_length_um,2.78292e+06
+frcc,power_mw,70.4172
+frcc,setup_slack_ns,0.139908
+frcc,synth_cells,29883
+frcc,timed_endpoints,38479
+frcc,wire_length_um,3.11468e+06
 frcc_eco,bench_channel_cycles_per_word,254.7
 frcc_eco,bench_handler_cycles_per_word,1.423
 frcc_eco,bench_workload_end_ns,1.5409e+06
