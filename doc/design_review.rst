@@ -399,7 +399,8 @@ the specification: the status read soon after ``rst_smp_n`` falls (``resets``, m
 IDs above 1023 on both channels (``high_ids``, mutant 90) and a NIT that an offset correction cuts
 to 5 or 6 microticks (``short_nit``, mutant 104). The other five change nothing that the
 specification promises at the ports. The draw numbers them by the RTL it is taken from; the
-numbers below are those of the RTL of run r25.
+numbers below are those of the RTL of run r26, whose reset links moved the serial CRC
+mutant from 31 to 32.
 
 .. list-table::
    :header-rows: 1
@@ -415,7 +416,7 @@ numbers below are those of the RTL of run r25.
      - ``gray_pointer`` (FIFO A read side): ``src_gray`` loses its reset
      - It loads the held zero pointer at the first clk_sys edge in reset. Only a ``rst_sys_n`` pulse
        shorter than one clk_sys period could show the old pointer, for one clk_smp cycle.
-   * - 31
+   * - 32
      - ``serial_crc`` (header CRC of encoder A): feedback inverted
      - The added term does not depend on the data, and its bit 10 is 0 at all eleven shifts that
        send the CRC, so every header goes out with the same CRC (also seen on 1,000 random

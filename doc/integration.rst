@@ -6,6 +6,24 @@ ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, final netlist, SPEF for each corner
 both modes and the pass-through pin order. ``make handoff`` writes them to
 ``build/frcc/handoff/``. The ports, registers and their behaviour are given in the FRCC interface.
 
+Release 2.2
+-----------
+
+Release 2.2 mends two faults of release 2.1 and is laid out again on the same outline (run r26).
+The die, the pin sides, layers, order and places stay as in release 2.1; the abstract's antenna
+figures, the timing views and the clock arrivals below are new. As software sees it, release 2.2
+differs from release 2.1 in these points, which the FRCC interface and specification describe:
+
+- after a reset of either side of a crossing, of any length, both sides start again from cleared
+  toggles before either takes a word, so a short ``rst_smp_n`` pulse no longer leaves the
+  configuration from before the reset for the next ``READY`` to take, nor a later ``READY``
+  unanswered;
+- after ``rst_sys_n`` or ``rst_smp_n`` is released, each side of the link between clk_sys and
+  clk_smp waits until the other has seen it down, so ``POC_STATUS`` becomes known, and commands are
+  taken, a few clk_sys cycles later than in release 2.1;
+- the least action points that the specification gives are 60 microticks, which is still 2
+  macroticks at 40 microticks a macrotick.
+
 Release 2.1
 -----------
 
@@ -102,10 +120,9 @@ The functional clocks enter at their pins (``clk_sys`` and ``clk_ring`` north, `
 south, under lookup 0) into clock muxes placed at those pins. The neighbours' trees must be matched
 to the block's insertion delay, so that the pass-through and AHB budgets hold at the top. The table
 gives the arrival at the block's registers and SRAM clock pins, from the clock port, as late
-arrivals with the SDC's 5 % derate on the sign-off's extracted parasitics of run r25
+arrivals with the SDC's 5 % derate on the sign-off's extracted parasitics of run r26
 (``make check-clocks``). Figures that include the SRAM clock pins rest on the SRAMs' typical-only
-views and are estimates. The latest clk_sys pins at ss are five registers of channel B's transmit
-job (3.653 ns), behind three buffers that the ECO put on a clock net; the next arrives at 3.446 ns.
+views and are estimates.
 
 .. list-table:: Insertion delay in ns (first, mean, last arrival)
    :header-rows: 1
@@ -115,27 +132,29 @@ job (3.653 ns), behind three buffers that the ECO put on a clock net; the next a
      - tt_025C_1v80
      - ff_n40C_1v95
    * - clk_sys
-     - 2.867, 3.086, 3.653
-     - 1.614, 1.724, 1.989
-     - 1.078, 1.164, 1.319
+     - 2.755, 3.006, 3.298
+     - 1.580, 1.691, 1.843
+     - 1.053, 1.150, 1.238
    * - clk_smp
-     - 2.744, 2.959, 3.109
-     - 1.572, 1.676, 1.767
-     - 1.064, 1.132, 1.191
+     - 2.468, 2.612, 2.755
+     - 1.386, 1.487, 1.597
+     - 0.941, 1.008, 1.081
    * - clk_ring
-     - 2.899, 2.972, 3.087
-     - 1.588, 1.640, 1.711
-     - 1.051, 1.091, 1.134
+     - 2.416, 2.474, 2.623
+     - 1.344, 1.379, 1.468
+     - 0.904, 0.934, 0.991
 
-Release 2.1 rebuilt the trees on its new placement, so every insertion delay moved against
-release 2.0, and a top matched to release 2.0 must be matched again.
+Release 2.2 rebuilt the trees on its new placement, so every insertion delay moved against
+release 2.1, and a top matched to release 2.1 must be matched again.
 
 The port budgets count from the mean arrival at the block's registers, which the Liberty views
 carry. A neighbour whose clock reaches its registers later than that mean takes the time from the
 block's input setup and output hold slack, and one whose clock is earlier from the input hold and
 output setup slack. The table gives the mismatch that each interface tolerates, from the sign-off's
-port-path slacks of run r25 (``scripts/port_mismatch.py``). The fast corner binds: the top's trees
-must match the block's mean arrival to within the ff column.
+port-path slacks of run r26 (``scripts/port_mismatch.py``). The fast corner binds, except for an
+AHB-Lite neighbour whose clock is later than the block's mean: there the slow corner binds, since
+the block's worst setup path at ss starts at ``ahb_hready`` (slack 0.140 ns), so the top's trees
+must match the block's mean arrival to within 0.140 ns on that side.
 
 .. list-table:: Tolerated mismatch of the neighbour's clock in ns (later, earlier)
    :header-rows: 1
@@ -145,21 +164,21 @@ must match the block's mean arrival to within the ff column.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - pass-through (clk_sys)
-     - 1.191, 1.696
-     - 0.715, 1.016
-     - 0.357, 0.757
+     - 1.298, 1.764
+     - 0.585, 1.080
+     - 0.269, 0.802
    * - AHB-Lite and interrupts (clk_sys)
-     - 1.282, 0.701
-     - 1.051, 0.361
-     - 0.666, 0.215
+     - 0.140, 1.414
+     - 0.830, 0.677
+     - 0.497, 0.418
    * - configuration ring (clk_ring)
-     - 2.602, 0.762
-     - 1.361, 0.373
-     - 0.868, 0.219
+     - 1.777, 1.277
+     - 0.903, 0.624
+     - 0.571, 0.347
    * - FlexRay transmitters (clk_smp)
-     - 1.839, 2.181
-     - 0.935, 4.467
-     - 0.580, 5.462
+     - 1.775, 3.771
+     - 0.887, 5.317
+     - 0.551, 5.964
 
 Resets and test
 ---------------
@@ -178,10 +197,10 @@ Supplies
 The block's supplies are ``VDD`` and ``VSS``, with pins on met5 at both ends of every met5 strap,
 where the top's grid joins it. The block routes signals on met1 to met4 and blocks all layers over
 its area in the abstract. The static drop inside the block counts against the top's budget, since
-the drops of the two levels add: fed at those pins, the block drops 0.156 % (2.80 mV) of the supply
-at 70.76 mW (sign-off of run r25, an estimate because the SRAM power rests on their typical views),
+the drops of the two levels add: fed at those pins, the block drops 0.155 % (2.79 mV) of the supply
+at 70.42 mW (sign-off of run r26, an estimate because the SRAM power rests on their typical views),
 which leaves the top the rest of the 3 % per rail.
 
 Scan chains enter and leave on the south edge. In shift mode clk_scan reaches the three trees
 through clock delay cells on the early muxes' test inputs, and the mean arrival at the registers
-is 6.338 ns at ss (sign-off of run r25); the tester's timing counts from it.
+is 5.672 ns at ss (sign-off of run r26); the tester's timing counts from it.
