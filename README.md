@@ -7,71 +7,71 @@ AHB-Lite slave, a configuration ring node, a two-stage pass-through for the DMA 
 crosses the block, and eight SRAM macros. It runs clk_sys at 75 MHz and the FlexRay sample clock
 at 80 MHz at ss, 1.60 V, 100 C, in a functional and a scan-shift mode.
 
-![routed layout of release 2.1](doc/images/frcc_routed.png)
+![routed layout of release 2.2](doc/images/frcc_routed.png)
 
-Release 2.1 mends six faults of release 2.0 (a payload length of 127, payload addresses past 2047,
-short ring bursts, the ring status bit, a stale transmit answer after a stop, and peer reset states
-used as data in the receiving domain) and is laid out again on release 2.0's outline (run r25).
-It is **signed off by the sign-off**: `make signoff` from a clean clone of commit 6bb18ec, with the
-sign-off recording its figures (`--record`, since the new layout moved them), gives SIGNOFF PASS
-frcc, 28 passed, and `signoff/pending` is empty; `signoff run signoff/frcc.toml --release` on that
-build then gives SIGNOFF PASS frcc, 29 passed, with every recorded figure within its tolerance. It is **not closed** against every own target: the
-own clock report misses at ss for clk_sys (3.653 ns against 3.5 ns, skew 0.785 ns against 0.6 ns)
-and clk_smp (3.109 ns against 3.0 ns). Every other own check and the long bench runs pass.
+Release 2.2 mends two faults of release 2.1: a short `rst_smp_n` pulse that put the configuration
+crossing out of step (every crossing now starts again from cleared toggles on both sides after a
+reset of either side, of any length), and clock insertion delays at ss that missed the own targets.
+It is laid out again on release 2.1's outline (run r26). It is **signed off**: `make signoff` from a
+clean clone of commit 5172196, with the sign-off recording its figures (`--record`, since the new
+layout moved them), gives SIGNOFF PASS frcc, 28 passed; `signoff run signoff/frcc.toml --release`
+on that build gives SIGNOFF PASS frcc, 29 passed, with every recorded figure within its tolerance. Every own check and the long bench runs pass, and
+`signoff/pending` is empty.
 
-Release 2.1, sign-off and own checks of run r25 (the second clean clone, commit 6bb18ec; the flow
-of the commit that carries this README is the same):
+Release 2.2, sign-off and own checks of run r26 (clean clone of commit 5172196; the flow of the
+commit that carries this README is the same):
 
-| target | limit | measured (r25) | by |
+| target | limit | measured (r26) | by |
 |---|---|---|---|
-| setup slack, func, ss / tt / ff | >= 0 | +0.093 / +2.753 / +3.951 ns (recovery at ss +0.689 ns) | sign-off |
-| setup slack, shift, ss / tt / ff | >= 0 | +12.464 / +15.643 / +16.794 ns | sign-off |
-| hold slack, func, ss / tt / ff | >= 0 | +0.465 / +0.199 / +0.097 ns | sign-off |
-| hold slack, shift, ss / tt / ff | >= 0 | +0.220 / +0.135 / +0.097 ns | sign-off |
-| hold buffers | < 8 % of standard-cell area | 2.83 % (1,782 cells, 13,043 um2) | own script |
-| insertion delay at ss, last register | <= 3.5 ns clk_sys, 3.0 ns clk_smp | **clk_sys 3.653 ns, clk_smp 3.109 ns: both missed** (estimate) | own script |
-| skew per domain with SRAM clock pins, ss | <= 0.6 ns | **0.785 clk_sys: missed**, 0.365 clk_smp, 0.188 clk_ring (estimate) | own script |
-| register clock slew, tt | <= 150 ps | 111.8 ps | sign-off |
-| port registers around their mean | 0.5 ns clk_sys and clk_smp, 1.2 ns clk_ring and clk_scan | 0.169 ns clk_sys, 0.082 ns clk_smp, 0.248 ns clk_scan at ss | sign-off |
-| slew and load | Liberty and 0.75 ns | every pin within; a lookup read data pin reaches 20.08 fF of 27.56 fF | sign-off |
+| setup slack, func, ss / tt / ff | >= 0 | +0.140 / +2.797 / +3.974 ns (recovery at ss +1.619 ns) | sign-off |
+| setup slack, shift, ss / tt / ff | >= 0 | +13.410 / +15.747 / +16.811 ns | sign-off |
+| hold slack, func, ss / tt / ff | >= 0 | +0.432 / +0.185 / +0.084 ns | sign-off |
+| hold slack, shift, ss / tt / ff | >= 0 | +0.432 / +0.185 / +0.084 ns | sign-off |
+| hold buffers | < 8 % of standard-cell area | 1.95 % (1,358 cells, 8,950 um2) | own script |
+| insertion delay at ss, last register or SRAM pin | <= 3.5 ns clk_sys, 3.0 ns clk_smp | clk_sys 3.298 ns, clk_smp 2.755 ns (estimate) | own script |
+| skew per domain with SRAM clock pins, ss | <= 0.6 ns | 0.543 clk_sys, 0.287 clk_smp, 0.208 clk_ring (estimate) | own script |
+| register clock slew, tt | <= 150 ps | 119.0 ps | sign-off |
+| port registers around their mean | 0.5 ns clk_sys and clk_smp, 1.2 ns clk_ring and clk_scan | 0.205 ns clk_sys, 0.062 ns clk_smp, 0.072 ns clk_ring, 0.305 ns clk_scan at ss | sign-off |
+| slew and load | Liberty and 0.75 ns | every pin within; a receive buffer read data pin reaches 16.05 fF of 27.56 fF at tt | sign-off |
 | die | <= 3.175 mm2 | 2192.36 x 1444.32 um, 3.166 mm2 | sign-off |
-| utilization | 45 % within half a point | 45.5 % (0.4602 mm2 of cells) | own script |
-| static IR drop per rail | <= 3 % | 0.156 % (2.80 mV) at 70.76 mW (estimate) | sign-off |
+| utilization | 45 % within half a point | 45.5 % (0.4601 mm2 of cells), at the band's upper edge | own script |
+| static IR drop per rail | <= 3 % | 0.155 % (2.79 mV) at 70.42 mW (estimate) | sign-off |
 | DRC and LVS | clean | DRC clean, LVS clean (SRAMs as black boxes) | sign-off |
 | handler and channel cycles per word | <= 2.0, <= 320 | 1.42, 254.7 | testbench workload |
-| mutants caught, coverage | 85 % of 30 and 70 % of 20; 90 % lines and branches | 27 of 30 and 18 of 20; 96.95 % lines, 95.87 % branches | sign-off |
-| equivalence with the RTL | every register | 7,768 registers | sign-off |
+| mutants caught, coverage | 85 % of 30 and 70 % of 20; 90 % lines and branches | 27 of 30 and 18 of 20; 96.96 % lines, 95.88 % branches | sign-off |
+| equivalence with the RTL | every register | 7,772 registers | sign-off |
 
 Figures that rest on the SRAMs' typical-only timing views (paths through the macros, clock arrivals
 at their pins, macro power and the IR drop) are estimates.
 
 ## What is closed and what is open
 
-Closed by the sign-off of run r25: the testbench (with the `regressions` run, which fails each of
-the five functional faults on release 2.0's RTL), gate-level simulation, coverage and mutants;
-equivalence, the RTL comparison, structure and crossings (with the narrowed crossing exceptions
-and three-stage toggle synchronizers); setup, hold, recovery, removal and pulse width in both
-modes at every corner; the clocks; slew, load and fanout; placement, routing, antennas, the supply
-grid, power and IR drop; DRC and LVS; the throughput goals and the die limit. Closed by the own
-checks of the same run: scan shift through all eight chains, four-state reset, hold-buffer area,
-hold by endpoint class in both modes at every corner, and utilization. The alias runs at 2048 and
+Closed by the sign-off of run r26: the testbench (with the `regressions` run, which fails the five
+functional faults of release 2.0 on that release's RTL, and `short_smp_reset`, which fails on
+release 2.1's RTL), gate-level simulation, coverage and mutants; equivalence, the RTL comparison,
+structure and crossings (with the reset links' levels in the crossing list and three-stage toggle
+synchronizers); setup, hold, recovery, removal and pulse width in both modes at every corner; the
+clocks; slew, load and fanout; placement, routing, antennas, the supply grid, power and IR drop; DRC
+and LVS; the throughput goals and the die limit. Closed by the own checks of the same run: scan
+shift through all eight chains, four-state reset, hold-buffer area, hold by endpoint class in both
+modes at every corner, utilization and the clock report at every corner. The alias runs at 2048 and
 4096 cycles pass in `make long-runs`, and the host write case fails on its bad copy as it must.
 
 Open:
 
-- The own clock report at ss: clk_sys's last registers (five of channel B's transmit job) arrive
-  at 3.653 ns behind three buffers that the ECO's slew rounds put on a clock net, so the skew is
-  0.785 ns; without them the last clk_sys pin is at 3.446 ns. clk_smp's whole tree is late (2.744
-  to 3.109 ns), and the tree choice found no candidate under 3.0 ns on this placement. A flow
-  change that keeps the ECO's buffers off clock nets (fb2fa71) was signed off from a clean clone
-  and failed electrical on a lookup read data pin (29.37 fF of 27.56 fF); it was reverted
-  (runs/r25).
-- The least action points in the specification rest on a bound from the handler's arbitration
-  rules (53 microticks); the testbench's heaviest traffic reached 40.
+- Utilization is 45.5 %, at the upper edge of its band, and the clk_smp target is met by the tree
+  choice among candidates that reached 2.705 to 3.399 ns on this placement, not with a margin in
+  every candidate (runs/r26).
+- The block's worst setup path at ss starts at `ahb_hready` (0.140 ns), so an AHB-Lite neighbour
+  may clock its registers at most 0.140 ns later than the block's mean arrival (integration notes,
+  Clocks).
+- `short_smp_reset` tries `rst_smp_n` pulses in config after one transfer at one clock ratio; no
+  case pulses `rst_sys_n` or `rst_ring_n` short, or pulses during a transfer. The bench's runs take
+  60 s in all, over the 40 s that keep gate simulation and mutants quick.
+- The least action points in the specification rest on a bound derived from the handler's
+  arbitration rules and clk_sys cycles (60 microticks); the testbench's heaviest traffic reached 40.
 - The reference model still raises an error for a payload address from 1536 up, where the design
   reads zero; no bench run compares with the model there.
-- A fault of the reset-state crossings cannot be shown in simulation; the `reset_wait` case checks
-  the port behaviour of the reset tables and passes on release 2.0's RTL as well.
 - 24 port 1 address and select pins of the banks face the north core edge (review finding F14),
   the placement of the pass-through's two stages is left to the placer, and five mutants survive,
   argued equivalent in the review table.
@@ -86,7 +86,8 @@ The landed repository carries no tags; each release is named by its commit.
 | 1.1 | fa7365b | r16 | SIGNOFF PASS, 29 passed; every own check passes; `signoff/pending` empty | `git checkout fa7365b`, then `make signoff` (53 minutes); rebuilt again beside run r21 (final DEF sha256 starting ac5b3a7b) |
 | 1.2 | 991b133 | r18 | SIGNOFF PASS frcc_eco, 29 passed, and 30 with `--release`; not signed off as a release (utilization 45.8 %) | `git checkout 991b133`, then `make signoff`, which builds release 1.1 and then the functional ECO |
 | 2.0 | efdf14d (layout flow), with the documents and recorded figures of the commit that carries this table | r24 | SIGNOFF PASS, 28 passed (clean clone of efdf14d, with `--record`), and 29 with `--release`; every own check passes; `signoff/pending` empty | `git checkout dedefd7`, then `make signoff` (final DEF sha256 starting f45d50fb, 70 minutes) |
-| 2.1 | 6bb18ec (layout flow), with the documents and recorded figures of the commit that carries this table | r25 | SIGNOFF PASS, 28 passed (clean clone of 6bb18ec, with `--record`), and 29 with `--release`; own clock report missed for clk_sys and clk_smp at ss; `signoff/pending` empty | `make signoff` at the commit that carries this table, whose flow is that of 6bb18ec (the second clone's final DEF has sha256 starting aa65b196; 41 minutes) |
+| 2.1 | 6bb18ec (layout flow) | r25 | SIGNOFF PASS, 28 passed (clean clone of 6bb18ec, with `--record`), and 29 with `--release`; not signed off as a release: own clock report missed for clk_sys and clk_smp at ss | `git checkout d5ce1a0`, then `make signoff` (the second clone's final DEF has sha256 starting aa65b196; 41 minutes) |
+| 2.2 | 5172196 (layout flow of e8d4403), with the documents and recorded figures of the commit that carries this table | r26 | SIGNOFF PASS, 28 passed (clean clone of 5172196, with `--record`), and 29 with `--release`; every own check passes; `signoff/pending` empty | `make signoff` at the commit that carries this table (final DEF sha256 starting 62dd113f; 32 minutes) |
 
 The release criteria of 1.1 and 1.2 and the history of the functional ECO are in runs/r16, r17 and
 r18.
