@@ -16,8 +16,8 @@ Each of the first five faults was mended at its cause (bead42e, bcb4ece, 04acce8
 address from 1536 up outside the space, the burst position back to zero in an idle cycle, the
 status bit cleared only by writes to 0x00 to 0x1D, and answers of a request that is no longer
 current dropped by the encoder. The bench run ``regressions`` (cases ``payload_limits``,
-``ring_bursts``, ``stop_answer`` and ``reset_wait``) was written from the specification by an
-engineer who did not write the mends. On the RTL of release 2.0 it failed each of the five, for
+``ring_bursts``, ``stop_answer`` and ``reset_wait``) was written from the specification, apart
+from the mends. On the RTL of release 2.0 it failed each of the five, for
 example::
 
    FAIL ... write of 7f000000 to 0800 answered ERROR, expected OKAY

@@ -29,8 +29,8 @@ so that a peer reset is still seen no later than the toggles it clears. The rese
 the peer states are gone, with their exceptions and the port bounds of ``rst_sys_n`` and
 ``rst_ring_n`` into clk_smp; the crossing list names the links' levels.
 
-The bench case ``short_smp_reset`` (in the run ``regressions``) was written by an engineer who did
-not write the mend. It pulses ``rst_smp_n`` for 1 to 8 clk_smp cycles at two offsets from a clk_ring
+The bench case ``short_smp_reset`` (in the run ``regressions``) was written from the specification
+and the failing sequences, apart from the mend (9852b50 changes the testbench alone). It pulses ``rst_smp_n`` for 1 to 8 clk_smp cycles at two offsets from a clk_ring
 edge, each time after a single configuration transfer, so that the request toggle stands at 1, and
 bounds every command write at 1,500 clk_sys cycles. On release 2.1's RTL::
 
