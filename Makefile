@@ -68,7 +68,7 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 # the alias case at 2048 and 4096 cycles, too long for the sign-off's bench, then the bad copies of the
-# long-run script and of the duplicate filter's write-lane watch
+# long-run script, of the duplicate filter's write-lane watch, and of the read-ahead and wakeup faults
 LONG_RUNS := --run "+test=epoch_alias +gap=2048 +watchdog_us=70000" \
   --run "+test=epoch_alias +gap=4096 +a_fault +watchdog_us=120000"
 
@@ -77,6 +77,7 @@ long-runs:
 	  --cells $(CHECK_CELL_MODELS) --macros $(CHECK_SRAM_MODELS) --out build/long_runs $(LONG_RUNS)
 	sh tests/cases/long_bench_negative.sh "$(LONG_SIM_RUN)" design.json
 	sh tests/cases/e3_no_lane_watch.sh "$(LONG_SIM_RUN)"
+	sh tests/cases/read_ahead_wakeup_faults.sh "$(LONG_SIM_RUN)"
 
 early: $(PLACED_DEF)
 	@test -n "$(PLACED_DEF)" || { echo "early: flow/layout.mk names no PLACED_DEF"; exit 1; }
