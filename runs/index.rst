@@ -234,3 +234,12 @@ commands and what followed from it.
      - 0
      - clean
      - 0.460
+   * - `r27 <r27-bench-faults.rst>`_
+     - clean clone of 18b2927 (RTL and layout flow of r26)
+     - bench sections for three one-line faults with their bad copies, clean checkout to GDS, whole sign-off (PASS, figures as r26), release 2.2
+     - +0.140 (recovery +1.619)
+     - 0.00
+     - +0.084 (ff)
+     - 0
+     - clean
+     - 0.460
