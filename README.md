@@ -16,12 +16,16 @@ It is laid out again on release 2.1's outline (run r26). It is **signed off**: `
 clean clone of commit 5172196, with the sign-off recording its figures (`--record`, since the new
 layout moved them), gives SIGNOFF PASS frcc, 28 passed; `signoff run signoff/frcc.toml --release`
 on that build gives SIGNOFF PASS frcc, 29 passed, with every recorded figure within its tolerance. Every own check and the long bench runs pass, and
-`signoff/pending` is empty.
+`signoff/pending` is empty. The testbench then gained two sections, `receive/read_ahead` and
+`startup/wakeup_in_ready`, which fail on three one-line faults of the RTL that had passed every run
+(run r27; the RTL is unchanged): `make signoff` from a clean clone of commit 18b2927, without
+recording, gives SIGNOFF PASS frcc, 29 passed, with run r26's final DEF and figures.
 
-Release 2.2, sign-off and own checks of run r26 (clean clone of commit 5172196; the flow of the
-commit that carries this README is the same):
+Release 2.2, sign-off and own checks of run r27 (clean clone of commit 18b2927), which equal those of
+run r26 (clean clone of commit 5172196); the RTL and flow of the commit that carries this README are
+the same:
 
-| target | limit | measured (r26) | by |
+| target | limit | measured (r27, = r26) | by |
 |---|---|---|---|
 | setup slack, func, ss / tt / ff | >= 0 | +0.140 / +2.797 / +3.974 ns (recovery at ss +1.619 ns) | sign-off |
 | setup slack, shift, ss / tt / ff | >= 0 | +13.410 / +15.747 / +16.811 ns | sign-off |
@@ -46,16 +50,19 @@ at their pins, macro power and the IR drop) are estimates.
 
 ## What is closed and what is open
 
-Closed by the sign-off of run r26: the testbench (with the `regressions` run, which fails the five
+Closed by the sign-off of run r27: the testbench (with the `regressions` run, which fails the five
 functional faults of release 2.0 on that release's RTL, and `short_smp_reset`, which fails on
-release 2.1's RTL), gate-level simulation, coverage and mutants; equivalence, the RTL comparison,
+release 2.1's RTL; and the sections `receive/read_ahead` and `startup/wakeup_in_ready`), gate-level simulation, coverage and mutants; equivalence, the RTL comparison,
 structure and crossings (with the reset links' levels in the crossing list and three-stage toggle
 synchronizers); setup, hold, recovery, removal and pulse width in both modes at every corner; the
 clocks; slew, load and fanout; placement, routing, antennas, the supply grid, power and IR drop; DRC
 and LVS; the throughput goals and the die limit. Closed by the own checks of the same run: scan
 shift through all eight chains, four-state reset, hold-buffer area, hold by endpoint class in both
 modes at every corner, utilization and the clock report at every corner. The alias runs at 2048 and
-4096 cycles pass in `make long-runs`, and the host write case fails on its bad copy as it must.
+4096 cycles pass in `make long-runs`, the host write case fails on its bad copy as it must, and
+`read_ahead` and `wakeup_in_ready` fail on the three copies of the RTL with one-line faults that
+they were written for (a read-ahead word limit shifted left, a host write to the word held read
+ahead dropped, the decoder's wakeup state code cut to one bit).
 
 Open:
 
@@ -67,7 +74,11 @@ Open:
   Clocks).
 - `short_smp_reset` tries `rst_smp_n` pulses in config after one transfer at one clock ratio; no
   case pulses `rst_sys_n` or `rst_ring_n` short, or pulses during a transfer. The bench's runs take
-  60 s in all, over the 40 s that keep gate simulation and mutants quick.
+  53 s in all in the sign-off of run r27, over the 40 s that keep gate simulation and mutants quick.
+- `read_ahead` sees the word-limit fault only when the read that arms the read-ahead is granted in
+  the cycle after the bounds check, as in config with no protocol traffic, and tries one buffer and
+  one length; `wakeup_in_ready` sends one wakeup symbol of 60 bits on channel A only, and tries
+  neither channel B, a disabled channel nor the symbol's length bounds (runs/r27).
 - The least action points in the specification rest on a bound derived from the handler's
   arbitration rules and clk_sys cycles (60 microticks); the testbench's heaviest traffic reached 40.
 - The reference model still raises an error for a payload address from 1536 up, where the design
@@ -87,7 +98,7 @@ The landed repository carries no tags; each release is named by its commit.
 | 1.2 | 991b133 | r18 | SIGNOFF PASS frcc_eco, 29 passed, and 30 with `--release`; not signed off as a release (utilization 45.8 %) | `git checkout 991b133`, then `make signoff`, which builds release 1.1 and then the functional ECO |
 | 2.0 | efdf14d (layout flow), with the documents and recorded figures of the commit that carries this table | r24 | SIGNOFF PASS, 28 passed (clean clone of efdf14d, with `--record`), and 29 with `--release`; every own check passes; `signoff/pending` empty | `git checkout dedefd7`, then `make signoff` (final DEF sha256 starting f45d50fb, 70 minutes) |
 | 2.1 | 6bb18ec (layout flow) | r25 | SIGNOFF PASS, 28 passed (clean clone of 6bb18ec, with `--record`), and 29 with `--release`; not signed off as a release: own clock report missed for clk_sys and clk_smp at ss | `git checkout d5ce1a0`, then `make signoff` (the second clone's final DEF has sha256 starting aa65b196; 41 minutes) |
-| 2.2 | 5172196 (layout flow of e8d4403), with the documents and recorded figures of the commit that carries this table | r26 | SIGNOFF PASS, 28 passed (clean clone of 5172196, with `--record`), and 29 with `--release`; every own check passes; `signoff/pending` empty | `make signoff` at the commit that carries this table (final DEF sha256 starting 62dd113f; 32 minutes) |
+| 2.2 | 5172196 (layout flow of e8d4403), with the documents and recorded figures of the commit that carries this table | r26, r27 | SIGNOFF PASS, 28 passed (clean clone of 5172196, with `--record`), and 29 with `--release`; at 18b2927, with the bench sections of r27, SIGNOFF PASS, 29 passed without `--record`, and 29 with `--release`; every own check passes; `signoff/pending` empty | `make signoff` at the commit that carries this table (final DEF sha256 starting 62dd113f; 32 minutes at 18b2927) |
 
 The release criteria of 1.1 and 1.2 and the history of the functional ECO are in runs/r16, r17 and
 r18.
@@ -98,8 +109,9 @@ The test command is `make ci` (`.ci/run` installs what it needs and calls it; 80
 sign-off's lock, design, bench, coverage and mutant checks, the flow through placement,
 equivalence of the placed netlist with the RTL, the early sign-off on the placed design, the
 floorplan check, the scan shift simulation, the four-state reset simulation, and the long bench runs
-(the alias case at 2048 and 4096 cycles, too long for the sign-off's bench, and the check that the
-host write case fails on a copy without the sweep's watch of the write lane).
+(the alias case at 2048 and 4096 cycles, too long for the sign-off's bench, the check that the
+host write case fails on a copy without the sweep's watch of the write lane, and the check that
+`read_ahead` and `wakeup_in_ready` fail on the three copies with one-line faults).
 
 `make signoff` rebuilds the design from synthesis to GDS, including the ECO passes on the routed
 database, writes the hand-off views, runs the whole sign-off of `signoff/frcc.toml`, the project's
