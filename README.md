@@ -105,7 +105,7 @@ r18.
 
 ## Using the repository
 
-The test command is `make ci` (`.ci/run` installs what it needs and calls it; 802 s from a clean clone with an empty HOME at commit b9cb846, whose files differ from this commit's only in documents, with the sign-off's checks on 8 cores). It runs the
+The test command is `make ci` (`.ci/run` installs what it needs and calls it; 912 s from a clean clone with an empty HOME at commit af51bd4, whose files differ from this commit's only in documents, with the sign-off's checks on 8 cores). It runs the
 sign-off's lock, design, bench, coverage and mutant checks, the flow through placement,
 equivalence of the placed netlist with the RTL, the early sign-off on the placed design, the
 floorplan check, the scan shift simulation, the four-state reset simulation, and the long bench runs
